@@ -1,0 +1,142 @@
+Interface
+=========
+
+Colobus-CHNL takes one complex sample stream on its rx_ port, delivers resampled channel samples on its ch_ port, and is
+configured over a 32-bit AHB-Lite slave. The rx_ and ch_ ports are timed by dsp_clk and the host port by hclk.
+
+Ports
+-----
+
+==================  =====  =====  ========  ===========================================================
+Port                Dir    Width  Clock     Description
+==================  =====  =====  ========  ===========================================================
+dsp_clk             in     1                datapath clock, 1.0 GHz
+dsp_rst_n           in     1      async     datapath reset, active low
+hclk                in     1                host clock, 250 MHz, asynchronous to dsp_clk
+hresetn             in     1      hclk      host reset, active low, deasserted synchronously to hclk
+rx_valid            in     1      dsp_clk   rx_i and rx_q hold a sample
+rx_i, rx_q          in     12     dsp_clk   sample, two's complement
+ch_valid            out    1      dsp_clk   ch_i, ch_q and ch_num hold an output sample
+ch_i, ch_q          out    16     dsp_clk   channel sample, two's complement, zero while ch_valid is low
+ch_num              out    8      dsp_clk   channel number, zero while ch_valid is low
+hsel                in     1      hclk      AHB slave select
+haddr               in     16     hclk      byte address
+htrans              in     2      hclk      transfer type (NONSEQ and SEQ start a transfer)
+hwrite              in     1      hclk      write transfer
+hsize               in     3      hclk      transfer size (ignored, every access is 32 bits)
+hwdata              in     32     hclk      write data
+hready              in     1      hclk      the bus's ready, qualifies the address phase
+hreadyout           out    1      hclk      slave ready
+hresp               out    1      hclk      ERROR response when high
+hrdata              out    32     hclk      read data, zero outside a read's last data cycle
+irq                 out    1      hclk      interrupt, level, active high
+scan_en             in     1                scan shift enable, low in functional mode
+test_mode           in     1                test mode, opens every clock gate, low in functional mode
+scan_in             in     8                scan chain inputs
+scan_out            out    8                scan chain outputs
+==================  =====  =====  ========  ===========================================================
+
+Sample input
+------------
+
+The rx_ port has no flow control. A sample is accepted in every dsp_clk cycle in which rx_valid is high and the
+datapath is out of reset. The nominal rate is one sample every two cycles (500 MS/s at 1.0 GHz). Samples may arrive
+faster, up to one every cycle, and the frames that then arrive early are counted and skipped (see *Function and numeric
+formats*, section Frames).
+
+Channel output
+--------------
+
+For each processed frame the enabled channels that produce an output appear in increasing channel number. ch_valid is
+high for one cycle per output sample, with at least one cycle between two outputs, so the output bursts at up to one
+sample every two cycles. Because a frame carries at most 256 outputs and processed frames are at least 1,170 cycles
+apart, no 1,170 consecutive cycles carry more than 256 outputs (218.8 per 1,000 cycles, against the limit of 0.22 a
+cycle).
+
+The last output of a processed frame leaves at most 3,750 cycles after the frame's last sample is accepted. The design
+value is about 1,450 cycles.
+
+Host map
+--------
+
+Every access is a 32-bit word access. haddr bits 1:0 and hsize are ignored. Unmapped addresses read as zero, ignore
+writes and respond OKAY.
+
+============  ===========  ======  ==========================================================
+Address       Name         Access  Description
+============  ===========  ======  ==========================================================
+0x0000        ID           RO      bits 31:16 0x0780, bits 15:8 TAPS, bits 7:0 0x01
+0x0004        IRQ_ENABLE   RW      bit 0 enables the early-frame interrupt
+0x0008        IRQ_STATUS   RW1C    bit 0 is set when a frame arrives early
+0x0010        FRAME_COUNT  RO      processed frames since the dsp reset
+0x0014        EARLY_COUNT  RO      early frames since the dsp reset
+0x2000        COEF         RW      coefficient words, 256 words of 32 bytes
+0x4000        CHANNEL      RW      channel table, 256 entries of 32 bytes
+============  ===========  ======  ==========================================================
+
+irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero. ID, IRQ_ENABLE and IRQ_STATUS are on hclk and answer with
+no wait state. FRAME_COUNT, EARLY_COUNT and the two memory windows are on the dsp_clk side, and their accesses wait
+(hreadyout low) while a request crosses to dsp_clk and back.
+
+In the COEF and CHANNEL windows, ``haddr[12:5]`` is the word or channel and ``haddr[4:2]`` the 32-bit lane. The
+coefficient word layout is in *Microarchitecture*, section Coefficient map, and the channel entry in section
+Channel-state word. A memory word is written as eight 32-bit writes. Writes to lanes 0 to 6 fill a staging register on
+hclk and complete with no wait state. A write to lane 7 commits the whole staged word, with lane 7 taken from this write,
+to the word that this write addresses, and waits until the dsp side has written it. The staging register keeps its
+contents after a commit and is shared by both windows. A read of any lane fetches the addressed word from its memory
+and returns the lane.
+
+A channel entry is written whole, phase and history included, so software writes zeros to lanes 2 to 6 to start a
+channel afresh.
+
+Resets
+------
+
+=================  ========================================================================================
+Reset              Effect
+=================  ========================================================================================
+dsp_rst_n alone    The datapath, the frame count and alignment, FRAME_COUNT and EARLY_COUNT clear. rx_
+                   samples are dropped. ch_valid is low. After the reset the channel state is swept, which
+                   clears every channel's phase and history and keeps its enable, bin and step. The
+                   coefficient memory and the channel configuration are kept.
+hresetn alone      IRQ_ENABLE, IRQ_STATUS and the staging register clear, hreadyout is high, hresp low,
+                   hrdata zero and irq low. The datapath keeps running with its configuration.
+=================  ========================================================================================
+
+dsp_rst_n is synchronized to dsp_clk by two flip-flops. If dsp_rst_n is first sampled high at rising edge E1 of
+dsp_clk, the first sample that can be accepted is the one presented at edge E3. Sample numbering and frame alignment
+start with that sample.
+
+hresetn is used directly as a synchronous reset. An address phase sampled at the first rising edge of hclk at which
+hresetn is high is served.
+
+The dsp reset is synchronized to hclk by two flip-flops. While it is seen asserted, every access to FRAME_COUNT,
+EARLY_COUNT or a memory window completes with a two-cycle ERROR response, and so does one that was already waiting. If
+dsp_rst_n is first sampled high at hclk edge H1, an address phase sampled at H3 or later is served. Accesses to the
+channel table then wait until the sweep has finished (about 520 dsp_clk cycles).
+
+A reset pulse must last at least three hclk periods (12 ns). An access in flight when either reset asserts may or may
+not take effect.
+
+Requests that meet
+------------------
+
+=====================================================  ============================================================
+Case                                                   Outcome
+=====================================================  ============================================================
+Host write to a channel between its Farrow read and    The Farrow's write-back for that channel is dropped, so the
+its write-back                                         stored entry is the host's. An output of that channel in
+                                                       that frame is computed from the old entry. Later frames use
+                                                       the host's entry.
+Host access to the channel table during the Farrow     The access takes the next cycle that the Farrow leaves free
+window                                                 and waits at most until the window ends (about 530 cycles).
+Host coefficient write during a WOLA window            The word is written in a cycle that the WOLA leaves free.
+                                                       The window in progress may use the old or the new word.
+                                                       Later windows use the new word.
+Host access during hresetn                             Ignored. After hresetn the slave starts from idle.
+Host access to the dsp side during dsp reset           ERROR response, as above.
+Samples during dsp reset                               Dropped.
+Frame that arrives early                               Skipped, counted in EARLY_COUNT, IRQ_STATUS bit 0 set.
+Output burst against its rate                          Up to one sample every two cycles, at most 256 in any
+                                                       1,170 consecutive cycles.
+=====================================================  ============================================================
