@@ -1,0 +1,126 @@
+Architecture
+============
+
+Colobus-CHNL is one flat block, ``colobus_chnl``, on ASAP7 with the metal stack cut to M7. A complex stream of
+500 MS/s enters on the rx_ port, a WOLA front end and a 780-point prime-factor FFT split it into 780 channels of
+854.7 kS/s on a 641.03 kHz raster, and an interleaved cubic Farrow resamples up to 256 selected channels to their own
+rates. The datapath runs on dsp_clk at 1.0 GHz. A 32-bit AHB-Lite slave on hclk at 250 MHz loads the coefficients and
+the channel table. The exact function is given in *Function and numeric formats*, the units in *Microarchitecture*
+and the ports in *Interface*.
+
+Frame schedule
+--------------
+
+A frame of 585 samples arrives every 1,170 cycles at the full input rate. Each processed frame passes through three
+windows. The WOLA window writes FFT buffer ``b``, the FFT window transforms it in place, and the selection window reads
+it for the Farrow while the next frame's WOLA writes the other buffer.
+
+=====================  ============================================================  =============
+Window                 Resources                                                     Cycles
+=====================  ============================================================  =============
+WOLA                   delay line, coefficients, radix-4 writes in even cycles       195 x 2 + 20
+FFT                    all eight FFT banks every cycle, exclusive                    2 x (195 + 36)
+Selection and Farrow   FFT buffer ``b`` in odd cycles, channel state every cycle     256 x 2 + 18
+=====================  ============================================================  =============
+
+The WOLA window starts 16 cycles after the frame's last sample, and the FFT window when the WOLA window and the previous
+frame's selection window have ended. WOLA and FFT together take about 872 cycles of the 1,170, and the FFT and
+selection windows together about 992, so the schedule holds at the full input rate with about 170 cycles to spare. The
+last sample of a frame reaches its last channel output after about 16 + 410 + 462 + 530 = 1,418 cycles, against the
+limit of 3,750.
+
+Because a window is never shared and each window ends well inside a frame period, a processed frame never waits for a
+resource. A frame that arrives less than 1,170 cycles after the last processed one is skipped instead of queued, so
+the delay line can never be overrun by a window that starts late.
+
+Memories
+--------
+
+=============  ================  =====  ===========  ==============================================================
+Memory         Macro             Count  Size (um)    Traffic per frame
+=============  ================  =====  ===========  ==============================================================
+Delay line     fakeram_256x128   4      16.72 x 84   117 writes, 4T word reads every 10 cycles of the WOLA window
+Coefficients   fakeram7_256x256  1      33.25 x 84   2T/16 word reads a cycle in the WOLA window, host accesses
+FFT memory     fakeram_256x64    8      16.72 x 42   780 radix-4 writes, 1,560 engine reads and writes, 256 reads
+Channel state  fakeram7_256x256  1      33.25 x 84   256 Farrow reads and 256 write-backs, host accesses
+=============  ================  =====  ===========  ==============================================================
+
+The delay line holds 5,120 samples. A window needs at most 780 x 5 = 3,900, and the samples that arrive during its
+WOLA window add at most 420, so no window is overwritten while it is read. The coefficient memory holds 4,096 taps, of
+which T = 5 needs 3,900. Each FFT bank holds 96 to 99 slots of a buffer at addresses below 120, so two buffers fit in
+256 words.
+
+The macros have typical timing only, so sign-off derates them by 10%. Clock to output is 0.218 ns, and setup and hold
+are 0.05 ns. The FFT read rule is met by design: a bank's read data reaches a register through the 8:1 bank selection
+alone, in the read cycle.
+
+Clocking, resets and modes
+--------------------------
+
+============  ==================================  =============================  ===========================
+Mode          dsp_clk                             hclk                           Held
+============  ==================================  =============================  ===========================
+func          1.0 ns, setup uncertainty 30 ps     4.0 ns, 100 ps, asynchronous   scan_en = 0, test_mode = 0
+shift         10.0 ns                             10.0 ns, in phase with dsp_clk scan_en = 1, test_mode = 1
+============  ==================================  =============================  ===========================
+
+Hold uncertainty is 8 ps in both modes. Setup is signed off at SS (0.63 V, 100 C) with 5% on-chip variation, and hold
+at SS and FF.
+
+Every register has a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous one. dsp_rst_n
+passes ``reset_sync`` (two flip-flops) into the dsp_clk domain. hresetn is released synchronously to hclk by the system,
+so the slave uses it directly. The WOLA, FFT engine and Farrow run on clocks gated by ``clock_gate`` (an ICG cell),
+open during their windows and during reset, and always open in test mode. Only the request and acknowledge of the host
+handshake, the dsp reset and the early-frame toggle cross between the clocks, each through ``sync_2ff``. The address,
+data and read-back words that travel with a request are held stable while it is raised.
+
+Every flip-flop is a scan flip-flop. Eight chains are balanced to within one flip-flop and stitched by placement, with
+a lockup latch wherever a chain passes from one clock to the other.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box of width W and height H = W / 1.6, whose upper-right corner, 0.35 W wide and
+0.45 H high, is left for the JESD204C receive block. The L's area is W H (1 - 0.35 x 0.45) = 0.8425 W H. The macros
+take 16,822 um2, and with about 8,000 um2 of cells a starting utilization of 46% asks for about 54,000 um2 of L:
+
+==========================  ===================
+Quantity                    First estimate
+==========================  ===================
+Bounding box                320 x 200 um
+Notch                       112 x 90 um
+Upper arm                   208 x 90 um
+Short leg                   112 x 110 um
+Body                        208 x 110 um
+L area                      53,920 um2
+==========================  ===================
+
+The outline is fixed at RTL freeze from the measured cell area.
+
+The sample pins lie on the notch's vertical edge, where the receive block sits, and the channel pins on the left edge.
+The host, clock, reset and scan pins lie on the bottom edge, with dsp_clk near its middle.
+
+Every macro has its signal pins along one long edge on M4. The 84 um macros are nearly as tall as the upper arm, so
+they stand upright there with their pins facing sideways into vertical channels: the channel-state bank near the left
+edge, then the coefficient bank, then the four delay-line banks as two facing pairs that share a channel for their
+read streams. A strip of about 10 um stays free along the notch's vertical edge for the rx_ pins and the capture
+registers. The WOLA sits in the body below the coefficient and delay-line banks, and the Farrow and bin selection on
+the body's left, with the output registers against the ch_ pins.
+
+The FFT banks lie turned (42 x 16.7 um) around the engine: two in a row against the bottom edge next to the inner
+corner, two against the short leg's bottom edge, two against the notch's horizontal edge and two upright against the
+short leg's right edge. The engine fills the band between them, so each read register lies within about 150 um of wire
+of its farthest bank pin, inside the rule's budget of 200 um.
+
+Power grid and stack
+--------------------
+
+A build script writes the reduced technology under build/ from the installed platform, with M8, M9, V7 and V8 removed
+from the technology LEF, the RC rules, the layer lists, the track definitions and the layer map. The flow and sign-off
+read only that copy. Signals route on M2 to M7.
+
+The grid has M1 and M2 rails under the rows and straps on M3 to M7. No layer from M3 to M7 gives more than 25% of its
+tracks to the grid, which leaves M6 and M7 for the FFT and WOLA buses. The M7 straps run under the columns of a 40 um
+bump array over the L, VDD and VSS alternating, and sign-off takes the bumps as the grid's sources. The SRAMs' M4 supply
+pins are strapped from M5. The static drop must stay within 3% of 0.7 V (21 mV) on each rail, with the SRAMs at 2, 3
+and 5 mW.

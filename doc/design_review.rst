@@ -1,0 +1,87 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the
+plan. Each finding below was shown with a failing case. The table gives the project's fix and the test or run that
+covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - With the four groups of a set read in natural order, the FFT engine's writes land on banks that its reads use in
+       the same cycle (175 colliding cycles in the radix-15 pass and 84 in the radix-13 pass at a write-back latency of
+       20).
+     - Sets of four groups that differ only in the radix-4 index. Radix-15 sets in descending ``r13``, radix-13 sets
+       in the order 4, 1, 6, 3, 0, 5, 2, 7, 12, 9, 14, 11, 8, 13, 10 of ``r15``, write-back latency 4 mod 8 cycles.
+       The radix-4 stage writes only in even memory-phase cycles and bin selection reads only in odd ones.
+     - The cycle model ``model/fft_schedule.py``; the assertion in fft_mem that no bank is asked for two accesses in
+       one cycle, active in every testbench run; the FFT window length from the workload run.
+   * - DR-2
+     - serious
+     - The host loads the channel table while rx_valid is low. A design that merges every host write into the next
+       Farrow write-back never completes the access, and the AHB bus hangs.
+     - Host accesses take the channel-state cycles that the Farrow leaves free. Only a write to a channel between its
+       Farrow read and its write-back drops that write-back.
+     - Testbench runs ``table_idle`` (whole table loaded with rx_valid low) and ``inflight`` (channels disabled while
+       the Farrow holds them).
+   * - DR-3
+     - serious
+     - dsp_rst_n held for 100 cycles with the clock gates closed by the scheduler, so the gated units never see their
+       synchronous reset, and the first windows after the reset read stale delay-line words.
+     - Clock gates are open while the dsp reset is asserted. Frames are processed only once their window holds samples
+       taken after the reset. The channel state is swept after the reset.
+     - Four-state run with no control output unknown after reset; testbench run ``dsp_reset``.
+   * - DR-4
+     - serious
+     - A two-flop synchronizer on hresetn keeps the slave in reset for two more hclk cycles, so a write in the first
+       cycle after the reset is lost.
+     - hresetn is used directly as a synchronous reset, with an input delay in the constraints.
+     - Testbench run ``host_reset``: write and read back in the first hclk cycle after hresetn rises.
+   * - DR-5
+     - serious
+     - dsp_rst_n asserted while a coefficient commit waits on the handshake. The host side cannot see the reset and
+       completes OKAY after a long stall.
+     - The dsp reset is synchronized to hclk. While it is seen asserted, every access to the dsp side, a pending one
+       included, ends with ERROR.
+     - Testbench run ``dsp_reset``: accesses during the reset get ERROR, and the first access after it is served.
+   * - DR-6
+     - serious
+     - hresetn pulses while write A waits on the dsp side. The host starts B, and the dsp side completes A with B's
+       address and data.
+     - The dsp side copies address and data when it takes a request, acknowledges only a request still raised and
+       drops one whose request falls first. The host side starts only from idle with the acknowledge low.
+     - Testbench run ``host_reset``: hresetn pulsed during a pending channel-table write, then the entry is read and
+       another access made in the first cycle after the reset.
+   * - DR-7
+     - serious
+     - The 84 um macros do not fit the upper arm turned on their side, and the farthest FFT bank pin lies about 181 um
+       from the engine, not the 100 um first claimed.
+     - The 84 um macros stand upright with their pins in shared vertical channels. The FFT banks lie in rows and a
+       column around the engine. The read rule is budgeted at 200 um of wire.
+     - Placement run with its layout picture and the FFT read paths' slack at SS, recorded in runs/.
+   * - DR-8
+     - moderate
+     - An I of -131,072 negated by the phase correction wraps to -131,072 in 18 bits.
+     - The negation saturates to +131,071.
+     - Testbench run ``edges``, whose stimulus drives -131,072 through a negating correction.
+   * - DR-9
+     - moderate
+     - The Farrow emits 256 samples in 512 cycles, so a 1,000-cycle window holds more than 220 outputs.
+     - The rate limit is taken over one frame period. No 1,170 consecutive cycles carry more than 256 outputs, and the
+       interface states the burst of one sample every two cycles.
+     - The workload run's ``FIGURE outputs_per_kcycle``.
+   * - DR-10
+     - moderate
+     - The cell estimate left out the delay-line read streams and the hold buffers on the SRAM inputs, so TAPS would be
+       chosen from a figure that is too small.
+     - TAPS is set from the first synthesis and the first placement together, counting clock tree, hold and repair
+       cells.
+     - The first synthesis and placement runs in runs/, with cell counts by unit and the TAPS decision.
