@@ -1,0 +1,108 @@
+# reduced stack, synthesis and equivalence, included by the top Makefile
+
+BUILD_DIR ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+DESIGN_JSON ?= design.json
+DESIGN_TOP ?= colobus_chnl
+
+KIT_DIR ?= $(BUILD_DIR)/kit
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+EQCHECK_DIR ?= $(BUILD_DIR)/eqcheck
+
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_VT ?= RVT LVT
+SYNTH_SLVT_MAX_PCT ?= 35
+SYNTH_THREADS ?= 8
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL_S ?= 3600
+EQCHECK_CLOCKS ?= dsp_clk hclk
+SCAN_OUTPUTS ?= scan_out
+
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_256x256
+
+# the SS corner only; the first library sets the units, so the SRAM views come last
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VT), \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,$(SRAM_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+
+# the source list follows the RTL through design.json
+DESIGN_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+tools_empty :=
+tools_comma := ,
+tools_quoted_list = $(subst $(tools_empty) $(tools_empty),$(tools_comma) ,$(foreach item,$(1),'$(item)'))
+
+.PHONY: stack synth eqcheck
+
+# reduced stack
+stack: $(KIT_DIR)/stack.checked
+
+$(KIT_DIR)/stack.checked: scripts/reduce_stack.py scripts/check_stack.py
+	$(PYTHON) scripts/reduce_stack.py --platform $(FLOW_HOME)/platforms/asap7 --out $(KIT_DIR)
+	$(PYTHON) scripts/check_stack.py $(KIT_DIR) > $(KIT_DIR)/check_stack.log; status=$$?; \
+	  cat $(KIT_DIR)/check_stack.log; exit $$status
+	touch $@
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+# a change of settings or sources starts synthesis again
+SYNTH_SETTINGS = $(DESIGN_TOP) $(SYNTH_SDC) $(SYNTH_VT) $(SYNTH_SLVT_MAX_PCT) $(DESIGN_FILES)
+
+$(SYNTH_DIR)/settings.txt: tools-force
+	@mkdir -p $(@D)
+	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
+
+$(SYNTH_NETLIST): $(KIT_DIR)/stack.checked $(SYNTH_DIR)/settings.txt tools/synth.tcl $(SYNTH_SDC) $(DESIGN_JSON) \
+    $(DESIGN_FILES)
+	@test -n "$(strip $(DESIGN_FILES))" || { echo "no source files in $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages $@
+	DESIGN_TOP=$(DESIGN_TOP) DESIGN_FILES="$(DESIGN_FILES)" SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) \
+	  SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SLVT_MAX_PCT=$(SYNTH_SLVT_MAX_PCT) \
+	  KIT_DIR=$(KIT_DIR) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1; status=$$?; \
+	  grep -E "FLOW-04|ERROR" $(SYNTH_DIR)/synth.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit $$status; fi
+	cat $(SYNTH_DIR)/cells_by_unit.txt
+
+.PHONY: tools-force
+tools-force:
+
+# equivalence
+# the checker refuses inputs reached through a link or lying in its own folder, so it runs in the real folder
+# and reads everything from in/ below it
+eqcheck: $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(DESIGN_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
+	  || { cat $(EQCHECK_DIR)/ref.log; exit 1; }
+	$(PYTHON) tools/drop_outputs.py $(SYNTH_NETLIST) $(EQCHECK_DIR)/in/$(DESIGN_TOP).v $(SCAN_OUTPUTS)
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/$(DESIGN_TOP).v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(call tools_quoted_list,$(SYNTH_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(call tools_quoted_list,$(EQCHECK_CLOCKS))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQCHECK_THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E "Verdict|error|refused" eqcheck.out; exit $$status
