@@ -7,6 +7,10 @@ DESIGN_JSON ?= design.json
 DESIGN_TOP ?= colobus_chnl
 
 KIT_DIR ?= $(BUILD_DIR)/kit
+
+# layout runs in the place-and-route tool; pictures and checks in the open tools
+PNR ?= laypnr
+OPENROAD ?= openroad
 SYNTH_DIR ?= $(BUILD_DIR)/synth
 EQCHECK_DIR ?= $(BUILD_DIR)/eqcheck
 
