@@ -1,0 +1,101 @@
+set top colobus_chnl
+
+# floorplan
+set aspect_ratio 1.6
+set notch_width_share 0.35
+set notch_height_share 0.45
+set target_utilization 0.46
+set place_site asap7sc7p5t
+set width_grid 0.432
+set height_grid 2.16
+set notch_x_grid 0.432
+set notch_y_grid 0.54
+set notch_core_gap 0.54
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_edge_margin 3.0
+set rx_pins {rx_valid rx_i* rx_q*}
+set ch_pins {ch_valid ch_num* ch_i* ch_q*}
+set bottom_pins {scan_in* scan_en test_mode hresetn hsel htrans* hwrite hsize* hready haddr* hclk hwdata*
+  hrdata* hreadyout hresp irq dsp_rst_n scan_out*}
+set middle_pin dsp_clk
+
+# macros
+set upper_arm_macros {
+  {u_chan_state/*  fakeram7_256x256 MY}
+  {u_coef_store/*  fakeram7_256x256 R0}
+  {u_delay_line/*0/* fakeram_256x128 MY}
+  {u_delay_line/*1/* fakeram_256x128 R0}
+  {u_delay_line/*2/* fakeram_256x128 MY}
+  {u_delay_line/*3/* fakeram_256x128 R0}
+}
+# free width of the upper arm shared by the channels in these proportions
+set channel_weights {30 18 18}
+set notch_strip_width 10.0
+set fft_bank_master fakeram_256x64
+set fft_bank_unit u_fft_mem
+# banks by index: two in the body, then the short leg's bottom, notch-side and right-edge pairs
+set fft_bank_slots {
+  {body_bottom 6 7}
+  {leg_bottom 0 1}
+  {leg_top 2 3}
+  {leg_right 4 5}
+}
+set clock_gap_width 4.32
+set macro_row_halo 1.08
+set min_row_width 14.0
+set channel_max_density 40
+
+# power grid
+set supply_nets {VDD VSS}
+set rail_width 0.018
+# layer width spacing pitch offset; M3 and M4 straps keep clear of the rails' via stacks
+set grid_straps {
+  {M3 0.090 0.360 21.6 2.700}
+  {M4 0.120 0.420 21.6 5.475}
+  {M5 0.120 0.072 5.4  0.300}
+  {M6 0.288 0.096 5.4  0.513}
+}
+# bump columns alternate VDD and VSS; a bundle of M7 straps runs under each column
+set bump_pitch 40.0
+set bump_offset 20.0
+set bump_strap_width 0.544
+set bump_strap_pitch 2.0
+set bump_straps_per_column 4
+set via_cut_pitch_m6_m7 {0.08 0.08}
+set max_strap_track_share 0.25
+set macro_grid_halo 1.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set scan_chain_count 8
+set scan_swaps {
+  {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+  {DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R}
+  {DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+}
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_enable_port scan_en
+set scan_in_ports scan_in
+set scan_out_ports scan_out
+set scan_band_height 10.0
+# inputs that reach flops without a clock of their own, so the flops behind them are synchronizer first stages
+set asynchronous_inputs {dsp_rst_n}
+set sync_first_stage {*/stage1*}
+
+# placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL* CKINV*}
+set place_threads 8
+set other_threads 4
+set place_density 0.50
+set place_seed 1
+
+# timing
+set report_path_count 10
