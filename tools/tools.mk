@@ -83,13 +83,16 @@ tools-force:
 # equivalence
 # the checker refuses inputs reached through a link or lying in its own folder, so it runs in the real folder
 # and reads everything from in/ below it
-eqcheck: $(SYNTH_NETLIST)
+# the netlist under proof: synthesis by default, the placed netlist in CI
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+
+eqcheck: $(EQCHECK_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(DESIGN_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
 	  || { cat $(EQCHECK_DIR)/ref.log; exit 1; }
-	$(PYTHON) tools/drop_outputs.py $(SYNTH_NETLIST) $(EQCHECK_DIR)/in/$(DESIGN_TOP).v $(SCAN_OUTPUTS)
+	$(PYTHON) tools/drop_outputs.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/$(DESIGN_TOP).v $(SCAN_OUTPUTS)
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
