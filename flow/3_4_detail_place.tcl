@@ -34,3 +34,6 @@ foreach net $supply_nets {
 save_stage 3_4_detail_place
 write_db $pnr_dir/3_place.odb
 write_def $pnr_dir/3_place.def
+
+# the equivalence check compares this netlist with the RTL, without the taps
+write_verilog -remove_cells [get_lib_cells $tap_master] $pnr_dir/3_place.v

@@ -90,7 +90,7 @@ proc macro_by_pattern {master pattern} {
 }
 
 proc fft_bank {index} {
-  return [macro_by_pattern $::fft_bank_master $::fft_bank_unit/*_$index/*]
+  return [macro_by_pattern $::fft_bank_master $::fft_bank_unit*_$index*]
 }
 
 # every macro slot as {instance x y orient width height}, in microns, and the channels between them

@@ -26,12 +26,12 @@ set middle_pin dsp_clk
 
 # macros
 set upper_arm_macros {
-  {u_chan_state/*  fakeram7_256x256 MY}
-  {u_coef_store/*  fakeram7_256x256 R0}
-  {u_delay_line/*0/* fakeram_256x128 MY}
-  {u_delay_line/*1/* fakeram_256x128 R0}
-  {u_delay_line/*2/* fakeram_256x128 MY}
-  {u_delay_line/*3/* fakeram_256x128 R0}
+  {u_chan_state*   fakeram7_256x256 MY}
+  {u_coef_store*   fakeram7_256x256 R0}
+  {u_delay_line*_0* fakeram_256x128 MY}
+  {u_delay_line*_1* fakeram_256x128 R0}
+  {u_delay_line*_2* fakeram_256x128 MY}
+  {u_delay_line*_3* fakeram_256x128 R0}
 }
 # free width of the upper arm shared by the channels in these proportions
 set channel_weights {30 18 18}
@@ -80,6 +80,9 @@ set scan_swaps {
   {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
   {DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R}
   {DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+  {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L}
+  {DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L}
+  {DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 }
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_enable_port scan_en
@@ -88,7 +91,7 @@ set scan_out_ports scan_out
 set scan_band_height 10.0
 # inputs that reach flops without a clock of their own, so the flops behind them are synchronizer first stages
 set asynchronous_inputs {dsp_rst_n}
-set sync_first_stage {*/stage1*}
+set sync_first_stage {*stage1*}
 
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL* CKINV*}
@@ -99,3 +102,38 @@ set place_seed 1
 
 # timing
 set report_path_count 10
+
+# clock tree
+set clock_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_leaf_buffer BUFx4_ASAP7_75t_R
+set cts_max_skew 40
+set macro_clock_pin clk
+set cts_threads 8
+
+# post-tree repair, in ps
+set setup_margin 10
+set hold_margin 15
+set hold_buffer_names hold*
+
+# global route
+set route_threads 8
+set route_layer_adjustment 0.25
+# pins on the notch's edges step back by the wide-metal spacing of M4 (0.072 um), in whole tracks
+set notch_pin_recess 0.096
+set route_overflow_limit 0
+# worst setup or hold miss, in ps, with which detailed routing may start
+set route_slack_limit 20
+
+# detailed route
+set route_end_iteration 64
+set route_seed 1
+
+# fill and final files
+# every threshold flavour needs its own filler, which carries its implant
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set physical_only_cells {FILLER* TAPCELL* DECAP*}
+
+# eco
+set eco_hold_margin 10
