@@ -17,7 +17,7 @@ KIT_INPUTS = $(KIT_STAMP) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(LIB_FILES) $(TRA
 $(filter-out $(KIT_STAMP),$(KIT_INPUTS)): $(KIT_STAMP)
 
 .PHONY: FORCE floorplan pins macros pdn taps scan_swap global_place_early scan_stitch global_place \
-  detail_place place place_timing place_image check_floorplan clean_pnr
+  detail_place place place_timing place_image check_floorplan clean_pnr cts route final eco gds
 FORCE:
 
 $(PNR_DIR)/logs $(PNR_DIR)/reports:
@@ -54,6 +54,20 @@ $(eval $(call pnr_stage,3_3_global_place,3_2_scan_stitch,$(LIB_FILES) $(RC_TCL) 
 $(eval $(call pnr_stage,3_4_detail_place,3_3_global_place,$(LIB_FILES) $(RC_TCL) $(FUNC_SDC)))
 $(eval $(call pnr_stage,3_5_place_timing,3_4_detail_place,$(LIB_FILES) $(RC_TCL) $(FUNC_SDC)))
 
+# clock tree, routing and final files, timed at SS and FF
+FAST_LIB_FILES ?= $(subst _SS_,_FF_,$(LIB_FILES))
+RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+export FAST_LIB_FILES RCX_RULES
+TIMED_INPUTS = $(LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(FUNC_SDC) flow/closure.tcl
+$(FAST_LIB_FILES) $(RCX_RULES): $(KIT_STAMP)
+
+$(eval $(call pnr_stage,4_1_cts,3_4_detail_place,$(TIMED_INPUTS)))
+$(eval $(call pnr_stage,4_2_cts_repair,4_1_cts,$(TIMED_INPUTS)))
+$(eval $(call pnr_stage,5_1_global_route,4_2_cts_repair,$(TIMED_INPUTS)))
+$(eval $(call pnr_stage,5_2_detail_route,5_1_global_route,$(TIMED_INPUTS) $(RCX_RULES)))
+$(eval $(call pnr_stage,6_1_final,5_2_detail_route,$(TIMED_INPUTS) $(RCX_RULES)))
+$(eval $(call pnr_stage,7_eco,6_1_final,$(TIMED_INPUTS) $(RCX_RULES)))
+
 floorplan: $(PNR_DIR)/2_1_floorplan.done
 pins: $(PNR_DIR)/2_2_pins.done
 macros: $(PNR_DIR)/2_3_macros.done
@@ -67,6 +81,28 @@ detail_place place: $(PNR_DIR)/3_4_detail_place.done
 
 place_timing: $(PNR_DIR)/3_5_place_timing.done | $(PNR_DIR)/reports
 	@cat $(PNR_DIR)/*.runtime | tee $(PNR_DIR)/reports/runtimes.rpt
+
+cts: $(PNR_DIR)/4_2_cts_repair.done
+route: $(PNR_DIR)/5_2_detail_route.done
+final: $(PNR_DIR)/6_1_final.done
+eco: $(PNR_DIR)/7_eco.done
+
+# the GDS is streamed from the final DEF, which the ECO stage writes again
+$(PNR_DIR)/final.def: | $(PNR_DIR)/6_1_final.done
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS ?= $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+# the SRAMs have no layout and stay as their abstracts' outlines
+GDS_ALLOW_EMPTY ?= fakeram.*
+GDS_FORBIDDEN_LAYERS ?= M8 M9 V7 V8
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS) | $(PNR_DIR)/logs
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(PNR_DIR)/final.def --top $(DESIGN_TOP) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --platform-tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --forbidden-layers $(GDS_FORBIDDEN_LAYERS) \
+	  --out $@ 2>&1 | tee $(PNR_DIR)/logs/gds.log
 
 # pictures and the floorplan check read the DEF in a fresh session of the open tools
 IMAGE_DEF ?= $(PNR_DIR)/3_place.def

@@ -1,0 +1,91 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir closure.tcl]
+
+load_corners 4_2_cts_repair
+set_thread_count $route_threads
+read_tree_constraints
+set_wires_and_cells
+set reports $pnr_dir/reports
+
+# overflow of the last global route, from its final congestion table
+proc route_overflow {log} {
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+    fail "no final congestion table in the global route's output"
+  }
+  return $overflow
+}
+
+# The router takes the notch, outside the L, as wide metal, so a pin that touches the notch's edge shorts it and
+# one nearer than the wide-metal spacing breaks it. Such pins step back from the edge by the setting.
+set outline [l_outline]
+dict with outline {}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set notch_left [expr {round($notch_x * $dbu)}]
+set notch_bottom [expr {round($notch_y * $dbu)}]
+set recess [expr {round($notch_pin_recess * $dbu)}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box xMax] == $notch_left && [$box yMin] >= $notch_bottom} {
+      set shift [list [expr {-$recess}] 0]
+    } elseif {[$box yMax] == $notch_bottom && [$box xMin] >= $notch_left} {
+      set shift [list 0 [expr {-$recess}]]
+    } else {
+      continue
+    }
+    lassign $shift dx dy
+    set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+    set location [list [expr {double([$box xCenter] + $dx) / $dbu}] [expr {double([$box yCenter] + $dy) / $dbu}]]
+    set size [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
+    place_pin -pin_name [$bterm getName] -layer [$layer getName] -location $location -pin_size $size
+    incr moved
+  }
+}
+puts "$moved pins stepped back [um $notch_pin_recess] um from the notch's edge"
+
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+tee -variable route_log {global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose}
+puts "overflow after the first global route: [route_overflow $route_log]"
+estimate_parasitics -global_routing
+report_corner_timing 5_1_global_route_before_repair
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+tee -variable route_log {global_route -end_incremental -congestion_report_file $reports/5_1_congestion.rpt -verbose}
+check_placement -verbose
+set overflow [route_overflow $route_log]
+
+set antennas [check_antennas -report_file $reports/5_1_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas
+  set antennas [check_antennas -report_file $reports/5_1_antennas.rpt]
+}
+
+estimate_parasitics -global_routing
+tee -file $reports/5_1_global_route.limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_corner_timing 5_1_global_route
+report_cell_roles 5_1_global_route
+set out [open $reports/5_1_global_route.route.rpt w]
+puts $out "overflow $overflow"
+puts $out "antenna_violations $antennas"
+close $out
+puts "overflow $overflow, antenna violations $antennas"
+
+save_stage 5_1_global_route
+
+# detailed routing starts only from a clean global route with timing nearly met
+if {$overflow > $route_overflow_limit} {
+  fail "global route overflows by $overflow tracks"
+}
+foreach {corner check} {slow max fast min} {
+  set slack [worst_slack -$check -corner $corner]
+  if {$slack < -$route_slack_limit} {
+    fail [format "%s %s slack %.1f ps is beyond the %s ps allowed before detailed routing" $corner $check $slack $route_slack_limit]
+  }
+}

@@ -1,0 +1,151 @@
+set corners {slow fast}
+
+# a saved stage with the SS and FF views, after the tree
+proc load_corners {name} {
+  read_db $::pnr_dir/$name.odb
+  define_corners {*}$::corners
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints $::env(FUNC_SDC)
+}
+
+proc set_wires_and_cells {} {
+  source $::env(RC_TCL)
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_dont_use $::dont_use_cells
+
+  # Shift paths get hold repair too, so the scan enable is left free in the flow. Sign-off holds it constant in
+  # both modes, so its own paths stay untimed here.
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set_false_path -from [get_ports $::scan_enable_port]
+}
+
+# setup and hold at each corner, in ps
+proc report_corner_timing {stage} {
+  set out [open $::pnr_dir/reports/$stage.timing.rpt w]
+  set header [format "%-8s %12s %14s %12s %14s" corner setup_wns setup_tns hold_wns hold_tns]
+  puts $out $header
+  puts $header
+  foreach corner $::corners {
+    set line [format "%-8s %12.1f %14.1f %12.1f %14.1f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    puts $out $line
+    puts $line
+  }
+  close $out
+}
+
+# cells by role; a cell counts as a clock cell when it drives a clock net
+proc report_cell_roles {stage} {
+  set block [ord::get_db_block]
+  set counts [dict create clock_buffer 0 clock_inverter 0 hold_buffer 0 buffer 0 inverter 0 filler 0 tap 0 other 0]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {[string match FILLER* $master] || [string match DECAP* $master]} {
+      set role filler
+    } elseif {$master eq $::tap_master} {
+      set role tap
+    } elseif {[string match *BUF* $master] || [string match HB* $master]} {
+      if {$clock} {
+        set role clock_buffer
+      } elseif {[string match $::hold_buffer_names [lindex [split [$inst getName] /] end]]} {
+        set role hold_buffer
+      } else {
+        set role buffer
+      }
+    } elseif {[string match *INV* $master]} {
+      set role [expr {$clock ? "clock_inverter" : "inverter"}]
+    } else {
+      set role other
+    }
+    dict incr counts $role
+  }
+  set out [open $::pnr_dir/reports/$stage.cells.rpt w]
+  dict for {role count} $counts {
+    set line [format "%-15s %7d" $role $count]
+    puts $out $line
+    puts $line
+  }
+  close $out
+}
+
+# the router's checker afresh on the whole layout; its report lists one violation a block
+proc count_route_violations {report} {
+  file delete $report
+  detailed_route -check_only -output_drc $report
+  if {![file exists $report]} {
+    fail "the router's checker wrote no report $report"
+  }
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set count [regexp -all -line {^violation type:} $text]
+  if {$count != [regexp -all -line {^\s*bbox = } $text]} {
+    fail "unparsed lines in $report"
+  }
+  return $count
+}
+
+# checks, the stage's database and the final files, then timing on extracted wires
+proc finish_layout {stage} {
+  set reports $::pnr_dir/reports
+  global_connect
+  check_supply_pins
+  foreach net $::supply_nets {
+    if {[catch {check_power_grid -net $net} message]} {
+      fail "power grid of $net: $message"
+    }
+  }
+  set antennas [check_antennas -report_file $reports/$stage.antennas.rpt]
+  set violations [count_route_violations $reports/$stage.drc.rpt]
+  set out [open $reports/$stage.route.rpt w]
+  puts $out "router_violations $violations"
+  puts $out "antenna_violations $antennas"
+  close $out
+  puts "router violations $violations, antenna violations $antennas"
+
+  # the router's patches go with extraction, so the files are written first
+  save_stage $stage
+  write_db $::pnr_dir/final.odb
+  write_def $::pnr_dir/final.def
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach pattern $::physical_only_cells {
+        if {[string match $pattern [$master getName]]} {
+          lappend physical_only [$master getName]
+        }
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $::pnr_dir/final.v
+
+  # each corner reads the parasitics on its own, as sign-off does
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::pnr_dir/final.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::pnr_dir/final.spef
+  }
+  tee -file $reports/$stage.limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  tee -file $reports/$stage.skew.rpt {report_clock_skew -digits 1}
+  tee -file $reports/$stage.skew.rpt -append {report_clock_skew -hold -digits 1}
+  report_corner_timing $stage
+  report_cell_roles $stage
+  record_runtime $stage
+}
