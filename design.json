@@ -13,6 +13,13 @@
     "rtl/wola_mac.v",
     "rtl/wola.v",
     "rtl/fft_radix4.v",
+    "rtl/fft_address.v",
+    "rtl/fft_coeff.v",
+    "rtl/fft_csa.v",
+    "rtl/fft_mac.v",
+    "rtl/fft_reduce.v",
+    "rtl/fft_butterfly.v",
+    "rtl/fft_lane.v",
     "rtl/fft_mem.v",
     "rtl/fft_engine.v",
     "rtl/frame_sched.v",

@@ -63,6 +63,16 @@ module colobus_chnl #(
   wire [31:0]  r4_addr;
   wire [143:0] r4_data;
 
+  // engine reads and writes
+  wire         fft_re;
+  wire [11:0]  fft_rd_bank;
+  wire [31:0]  fft_rd_addr;
+  wire [143:0] fft_rdata;
+  wire         fft_we;
+  wire [11:0]  fft_wr_bank;
+  wire [31:0]  fft_wr_addr;
+  wire [143:0] fft_wdata;
+
   // selection reads
   wire        sel_re;
   wire [2:0]  sel_bank;
@@ -240,16 +250,32 @@ module colobus_chnl #(
     .r4_data    (r4_data),
     .sel_re     (sel_re),
     .sel_bank   (sel_bank),
-    .sel_addr   (sel_addr),
-    .sel_rdata  (sel_rdata)
+    .sel_addr    (sel_addr),
+    .sel_rdata   (sel_rdata),
+    .fft_re      (fft_re),
+    .fft_rd_bank (fft_rd_bank),
+    .fft_rd_addr (fft_rd_addr),
+    .fft_rdata   (fft_rdata),
+    .fft_we      (fft_we),
+    .fft_wr_bank (fft_wr_bank),
+    .fft_wr_addr (fft_wr_addr),
+    .fft_wdata   (fft_wdata)
   );
 
   fft_engine u_fft_engine (
     .clk       (fft_clk),
     .rst_n     (dsp_rst_n_sync),
     .fft_start (fft_start),
-    .fft_buf   (fft_buf),
-    .fft_done  (fft_done)
+    .fft_buf     (fft_buf),
+    .fft_done    (fft_done),
+    .fft_re      (fft_re),
+    .fft_rd_bank (fft_rd_bank),
+    .fft_rd_addr (fft_rd_addr),
+    .fft_rdata   (fft_rdata),
+    .fft_we      (fft_we),
+    .fft_wr_bank (fft_wr_bank),
+    .fft_wr_addr (fft_wr_addr),
+    .fft_wdata   (fft_wdata)
   );
 
   frame_sched #(
