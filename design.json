@@ -69,7 +69,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=dsp_reset",
+      "+test=host_reset",
+      "+test=table_idle",
+      "+test=inflight",
+      "+test=coef",
+      "+test=early",
+      "+test=edges"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,5 +1,5 @@
 module colobus_chnl #(
-  parameter TAPS = 4
+  parameter TAPS = 3
 ) (
   input         dsp_clk,
   input         hclk,
