@@ -34,6 +34,21 @@ proc pin_edge {inst} {
   return [list $side $x $y]
 }
 
+# a macro pin is reached along a track of its layer, so its centre must lie on one
+proc on_track {iterm} {
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  set pin [$iterm getBBox]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count step
+    set position [$pin yCenter]
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+    set position [$pin xCenter]
+  }
+  return [expr {($position - $origin) % $step == 0}]
+}
+
 # legality
 set macros {}
 foreach inst [$block getInsts] {
@@ -61,7 +76,7 @@ foreach inst $macros {
   }
 }
 
-# FFT banks against the short leg's centre, along x plus y from the middle of the pin edge
+# FFT banks against the short leg's centre, along x plus y from the middle of the pin edge and from the farthest pin
 set centre_x [expr {($notch_x + $width) / 2.0 * $dbu}]
 set centre_y [expr {$notch_y / 2.0 * $dbu}]
 puts [format "short leg centre at (%.1f, %.1f) um" [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
@@ -69,11 +84,31 @@ foreach slot [dict get $plan slots] {
   lassign $slot name x y orient w h region
   set inst [$block findInst $name]
   lassign [pin_edge $inst] side px py
-  if {[[$inst getMaster] getName] eq $fft_bank_master} {
-    set distance [expr {(abs($px - $centre_x) + abs($py - $centre_y)) / $dbu}]
-    puts [format "%-28s %-9s %-4s pins %-6s %6.1f um from the short leg's centre" $name $region $orient $side $distance]
-  } else {
+  if {[[$inst getMaster] getName] ne $fft_bank_master} {
     puts [format "%-28s %-9s %-4s pins %-6s" $name $region $orient $side]
+    continue
+  }
+  set toward [dict get {left {-1 0} right {1 0} bottom {0 -1} top {0 1}} $side]
+  if {[lindex $toward 0] * ($centre_x - $px) + [lindex $toward 1] * ($centre_y - $py) <= 0} {
+    fail "the pins of $name face away from the short leg's centre"
+  }
+  set farthest 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {![on_track $iterm]} {
+      fail "$name/[[$iterm getMTerm] getName] lies off the tracks of its layer"
+    }
+    set farthest [expr {max($farthest, abs([$pin xCenter] - $centre_x) + abs([$pin yCenter] - $centre_y))}]
+  }
+  set distance [expr {(abs($px - $centre_x) + abs($py - $centre_y)) / $dbu}]
+  set farthest [expr {double($farthest) / $dbu}]
+  puts [format "%-28s %-9s %-4s pins %-6s %6.1f um from the short leg's centre, farthest pin %6.1f um" \
+    $name $region $orient $side $distance $farthest]
+  if {$farthest > $fft_pin_reach} {
+    fail "$name has a pin [um $farthest] um of wire from the short leg's centre, over $fft_pin_reach um"
   }
 }
 

@@ -6,6 +6,15 @@ dict with outline {}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# rails on the die's bottom and top edges would lie half outside it, so the rows along those edges go
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 lassign $supply_nets power ground
 add_global_connection -net $power -pin_pattern {^VDD$} -power
 add_global_connection -net $ground -pin_pattern {^VSS$} -ground
@@ -23,7 +32,9 @@ foreach strap $grid_straps {
 foreach net [list $power $ground] column_offset [list 0 $bump_pitch] {
   for {set strap 0} {$strap < $bump_straps_per_column} {incr strap} {
     set offset [expr {$bump_offset + $column_offset + ($strap - ($bump_straps_per_column - 1) / 2.0) * $bump_strap_pitch - $bump_strap_width / 2.0}]
-    add_pdn_stripe -grid core -layer M7 -width $bump_strap_width -pitch [expr {2 * $bump_pitch}] -offset $offset -nets $net
+    # without -extend_to_boundary the straps end 9 nm beyond the die's bottom and top edges
+    add_pdn_stripe -grid core -layer M7 -width $bump_strap_width -pitch [expr {2 * $bump_pitch}] -offset $offset -nets $net \
+      -extend_to_boundary
   }
 }
 add_pdn_connect -grid core -layers {M1 M2}
@@ -34,14 +45,9 @@ add_pdn_connect -grid core -layers {M4 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_cut_pitch_m6_m7
 
-# upright macros: core M5 straps cross their M4 supply pins
+# macros stand upright, so core M5 straps cross their M4 supply pins
 define_pdn_grid -name macro_upright -voltage_domains CORE -macro -default -orient {R0 MY MX R180} -halo $macro_grid_halo
 add_pdn_connect -grid macro_upright -layers {M4 M5}
-
-# turned macros: their M4 supply pins run upright under the M5 straps, so the M6 straps reach them
-# through stacked vias
-define_pdn_grid -name macro_turned -voltage_domains CORE -macro -default -orient {R90 R270 MXR90 MYR90} -halo $macro_grid_halo
-add_pdn_connect -grid macro_turned -layers {M4 M6}
 
 pdngen
 
@@ -51,6 +57,25 @@ foreach net $supply_nets {
   if {[catch {check_power_grid -net $net -floorplanning} message]} {
     fail "power grid of $net: $message"
   }
+}
+
+# every supply shape inside the L
+set notch_left [expr {round($notch_x * $dbu)}]
+set notch_bottom [expr {round($notch_y * $dbu)}]
+set outside {}
+foreach net_name $supply_nets {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]
+          || ([$box xMax] > $notch_left && [$box yMax] > $notch_bottom)} {
+        lappend outside [format "%s (%s %s) (%s %s)" $net_name [um [expr {double([$box xMin]) / $dbu}]] \
+          [um [expr {double([$box yMin]) / $dbu}]] [um [expr {double([$box xMax]) / $dbu}]] [um [expr {double([$box yMax]) / $dbu}]]]
+      }
+    }
+  }
+}
+if {[llength $outside] > 0} {
+  fail "[llength $outside] supply shapes reach outside the die, first [lrange $outside 0 4]"
 }
 
 # share of each layer's tracks taken by straps

@@ -17,6 +17,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # repair leaves nets under case analysis alone, so the scan enable is freed for its buffer tree
 unset_case_analysis [get_ports $scan_enable_port]
+
+# each port that switches gets a buffer of its own; clock inputs and ports held by case analysis keep none
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

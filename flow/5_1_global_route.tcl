@@ -15,38 +15,8 @@ proc route_overflow {log} {
   return $overflow
 }
 
-# The router takes the notch, outside the L, as wide metal, so a pin that touches the notch's edge shorts it and
-# one nearer than the wide-metal spacing breaks it. Such pins step back from the edge by the setting.
-set outline [l_outline]
-dict with outline {}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set notch_left [expr {round($notch_x * $dbu)}]
-set notch_bottom [expr {round($notch_y * $dbu)}]
-set recess [expr {round($notch_pin_recess * $dbu)}]
-set moved 0
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    set box [$bpin getBBox]
-    if {[$box xMax] == $notch_left && [$box yMin] >= $notch_bottom} {
-      set shift [list [expr {-$recess}] 0]
-    } elseif {[$box yMax] == $notch_bottom && [$box xMin] >= $notch_left} {
-      set shift [list 0 [expr {-$recess}]]
-    } else {
-      continue
-    }
-    lassign $shift dx dy
-    set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
-    set location [list [expr {double([$box xCenter] + $dx) / $dbu}] [expr {double([$box yCenter] + $dy) / $dbu}]]
-    set size [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
-    place_pin -pin_name [$bterm getName] -layer [$layer getName] -location $location -pin_size $size
-    incr moved
-  }
-}
-puts "$moved pins stepped back [um $notch_pin_recess] um from the notch's edge"
-
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
-tee -variable route_log {global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose}
+tee -variable route_log [list global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose]
 puts "overflow after the first global route: [route_overflow $route_log]"
 estimate_parasitics -global_routing
 report_corner_timing 5_1_global_route_before_repair
@@ -57,7 +27,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-tee -variable route_log {global_route -end_incremental -congestion_report_file $reports/5_1_congestion.rpt -verbose}
+tee -variable route_log [list global_route -end_incremental -congestion_report_file $reports/5_1_congestion.rpt -verbose]
 check_placement -verbose
 set overflow [route_overflow $route_log]
 

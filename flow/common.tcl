@@ -99,7 +99,6 @@ proc macro_plan {} {
   dict with outline {}
   set slots {}
   set channels {}
-  set clock_x [expr {$width / 2.0}]
 
   # upper arm, left to right, flush with the top edge
   set macros_width 0.0
@@ -145,47 +144,58 @@ proc macro_plan {} {
   }
   set channel_bottom [expr {$height - [lindex [master_size [lindex $::upper_arm_macros 0 1]] 1]}]
 
-  # FFT banks turned lie 42 x 16.7; pin edge up (R270) or down (R90)
+  # FFT banks in columns of one or two, pins toward the engine's channel at the short leg's centre: the right
+  # columns spread to the die's right edge and set the side channel, the left ones mirror them and go on leftwards
   lassign [master_size $::fft_bank_master] bank_w bank_h
-  foreach slot $::fft_bank_slots {
-    set place [lindex $slot 0]
-    set banks [lrange $slot 1 end]
-    switch $place {
-      body_bottom {
-        set right_bank [snap_down [expr {$notch_x - $bank_h}] 0.048]
-        set left_bank [snap_down [expr {$right_bank - $::clock_gap_width - $bank_h}] 0.048]
-        set clock_x [expr {($left_bank + $bank_h + $right_bank) / 2.0}]
-        foreach bank $banks x [list $left_bank $right_bank] {
-          lappend slots [list [fft_bank $bank] [um $x] 0.000 R270 [um $bank_h] [um $bank_w] body]
+  set left {}
+  set right {}
+  foreach column $::fft_bank_columns {
+    if {[llength $column] < 2 || [llength $column] > 3} {
+      fail "FFT column $column holds no bank or more than two"
+    }
+    switch [lindex $column 0] {
+      MY {
+        if {[llength $right] > 0} {
+          fail "FFT column $column stands right of a column that faces left"
         }
+        set left [linsert $left 0 $column]
       }
-      leg_bottom {
-        set x [snap_up $notch_x 0.048]
-        foreach bank $banks {
-          lappend slots [list [fft_bank $bank] [um $x] 0.000 R270 [um $bank_h] [um $bank_w] short_leg]
-          set x [snap_up [expr {$x + $bank_h}] 0.048]
-        }
-      }
-      leg_top {
-        set x [snap_up $notch_x 0.048]
-        foreach bank $banks {
-          lappend slots [list [fft_bank $bank] [um $x] [um [expr {$notch_y - $::notch_core_gap - $bank_w}]] R90 [um $bank_h] [um $bank_w] short_leg]
-          set x [snap_up [expr {$x + $bank_h}] 0.048]
-        }
-      }
-      leg_right {
-        set y [snap_down [expr {($notch_y - $::notch_core_gap) / 2.0 - $bank_h}] 0.048]
-        foreach bank $banks {
-          lappend slots [list [fft_bank $bank] [um [expr {$width - $bank_w}]] [um $y] R0 [um $bank_w] [um $bank_h] short_leg]
-          set y [expr {$y + $bank_h}]
-        }
+      R0 {
+        lappend right $column
       }
       default {
-        fail "unknown FFT bank place $place"
+        fail "FFT column $column neither faces right (MY) nor left (R0)"
       }
     }
   }
-  return [dict create slots $slots channels $channels channel_bottom $channel_bottom clock_x $clock_x]
+  set centre_x [expr {($notch_x + $width) / 2.0}]
+  set side $::fft_min_side_channel
+  if {[llength $right] > 1} {
+    set side [snap_down [expr {($width - $centre_x - $::fft_engine_channel / 2.0 - [llength $right] * $bank_w) / ([llength $right] - 1)}] 0.054]
+  }
+  if {$side < $::fft_min_side_channel} {
+    fail "the short leg leaves side channels of [um $side] um between the FFT columns"
+  }
+  set pitch [expr {$bank_w + $side}]
+  set inner_right [expr {$width - [llength $right] * $bank_w - ([llength $right] - 1) * $side}]
+  set inner_left [expr {$notch_x + $width - $inner_right - $bank_w}]
+  set top_y [snap_down [expr {$notch_y - $::notch_core_gap - $bank_h}] 0.048]
+  if {$top_y < $bank_h} {
+    fail "the short leg is under two FFT banks high"
+  }
+  foreach group [list $left $right] start [list $inner_left $inner_right] step [list -$pitch $pitch] {
+    set x $start
+    foreach column $group {
+      set region [expr {$x < $notch_x - 0.0005 ? "body" : "short_leg"}]
+      set y 0.0
+      foreach bank [lrange $column 1 end] {
+        lappend slots [list [fft_bank $bank] [um $x] [um $y] [lindex $column 0] [um $bank_w] [um $bank_h] $region]
+        set y $top_y
+      }
+      set x [expr {$x + $step}]
+    }
+  }
+  return [dict create slots $slots channels $channels channel_bottom $channel_bottom]
 }
 
 proc ports_in_order {patterns} {

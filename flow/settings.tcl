@@ -23,6 +23,11 @@ set ch_pins {ch_valid ch_num* ch_i* ch_q*}
 set bottom_pins {scan_in* scan_en test_mode hresetn hsel htrans* hwrite hsize* hready haddr* hclk hwdata*
   hrdata* hreadyout hresp irq dsp_rst_n scan_out*}
 set middle_pin dsp_clk
+set clock_gap_width 4.32
+# the router takes the notch as wide metal, so pins on its edge stand back by the wide-metal spacing of M4
+# (0.072 um), in whole tracks
+set notch_pin_recess 0.096
+set pin_edge_tolerance 0.2
 
 # macros
 set upper_arm_macros {
@@ -38,14 +43,22 @@ set channel_weights {30 18 18}
 set notch_strip_width 10.0
 set fft_bank_master fakeram_256x64
 set fft_bank_unit u_fft_mem
-# banks by index: two in the body, then the short leg's bottom, notch-side and right-edge pairs
-set fft_bank_slots {
-  {body_bottom 6 7}
-  {leg_bottom 0 1}
-  {leg_top 2 3}
-  {leg_right 4 5}
+# FFT banks in columns, left to right, each as orientation, bottom bank and top bank if any. They stand upright,
+# because turned banks put their pins off the M5 tracks and their supply pins too close to the M4-M5 vias. A column
+# of two leaves only the gap between its banks for wires across it, so on the left, where the rest of the design
+# reaches the engine, only the inner column holds two.
+set fft_bank_columns {
+  {MY 6}
+  {MY 7}
+  {MY 0 1}
+  {R0 2 3}
+  {R0 4 5}
 }
-set clock_gap_width 4.32
+# the engine's channel between the inner columns, centred on the short leg
+set fft_engine_channel 20.0
+set fft_min_side_channel 6.0
+# wire from the engine's centre to the farthest bank pin, against the read rule's budget of 200 um
+set fft_pin_reach 150.0
 set macro_row_halo 1.08
 set min_row_width 14.0
 set channel_max_density 40
@@ -120,8 +133,6 @@ set hold_buffer_names hold*
 # global route
 set route_threads 8
 set route_layer_adjustment 0.25
-# pins on the notch's edges step back by the wide-metal spacing of M4 (0.072 um), in whole tracks
-set notch_pin_recess 0.096
 set route_overflow_limit 0
 # worst setup or hold miss, in ps, with which detailed routing may start
 set route_slack_limit 20

@@ -163,13 +163,14 @@ proc pin_side {name} {
   }
   set box [[lindex $bpins 0] getBBox]
   set layer [[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer]
-  if {[$box xMin] == 0} {
+  set tolerance [expr {round($::pin_edge_tolerance * $::dbu)}]
+  if {[$box xMin] <= $tolerance} {
     return [list left [$box yMin] [$layer getName]]
   }
-  if {[$box yMin] == 0} {
+  if {[$box yMin] <= $tolerance} {
     return [list bottom [$box xMin] [$layer getName]]
   }
-  if {[$box xMax] == $::notch_x && [$box yMin] >= $::notch_y} {
+  if {[$box xMax] <= $::notch_x && [$box xMax] >= $::notch_x - $tolerance && [$box yMin] >= $::notch_y} {
     return [list notch [$box yMin] [$layer getName]]
   }
   return [list other 0 [$layer getName]]
@@ -218,8 +219,8 @@ check "pin sides" {
   if {abs($position - $width / 2.0) > 0.05 * $width} {
     error "$middle_pin is [um [expr {abs($position - $width / 2.0)}]] um from the bottom edge's middle"
   }
-  format "%d ports: rx_ on the notch's edge, ch_ on the left, host, clocks, resets and scan at the bottom, %s %s um from the middle" \
-    [dict size $expected] $middle_pin [um [expr {abs($position - $width / 2.0)}]]
+  format "%d ports within %.2f um of their edges: rx_ on the notch's, ch_ on the left, host, clocks, resets and scan at the bottom, %s %s um from the middle" \
+    [dict size $expected] $pin_edge_tolerance $middle_pin [um [expr {abs($position - $width / 2.0)}]]
 }
 
 # macros: pin edge from the signal pins' spread
@@ -240,6 +241,24 @@ proc pin_edge {inst} {
   set sides [list left [expr {abs($x - [$box xMin])}] right [expr {abs($x - [$box xMax])}] \
     bottom [expr {abs($y - [$box yMin])}] top [expr {abs($y - [$box yMax])}]]
   return [list [lindex [lsort -stride 2 -index 1 -real $sides] 0] $x $y]
+}
+
+# a macro pin is reached along a track of its layer
+proc on_track {iterm} {
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set grid [$::block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    error "no tracks on [$layer getName]"
+  }
+  set pin [$iterm getBBox]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count step
+    set position [$pin yCenter]
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+    set position [$pin xCenter]
+  }
+  return [expr {($position - $origin) % $step == 0}]
 }
 
 check "macro placement and orientation" {
@@ -306,28 +325,39 @@ check "macro placement and orientation" {
     }
   }
 
-  # FFT banks: pin edges face the short leg's centre; two turned in the body's bottom row, six in the leg
+  # FFT banks: upright, pins on their layer's tracks and toward the short leg's centre, every pin within reach of it
   set centre_x [expr {($notch_x + $width) / 2.0}]
   set centre_y [expr {$notch_y / 2.0}]
-  set body 0
+  set farthest 0
   foreach macro $banks {
     set box [$macro getBBox]
+    if {[$box yMax] - [$box yMin] < [$box xMax] - [$box xMin]} {
+      error "[$macro getName] is not upright"
+    }
     lassign [pin_edge $macro] side x y
     set toward [dict get {left {-1 0} right {1 0} bottom {0 -1} top {0 1}} $side]
     if {[lindex $toward 0] * ($centre_x - $x) + [lindex $toward 1] * ($centre_y - $y) <= 0} {
       error "the pins of [$macro getName] face away from the short leg's centre"
     }
-    if {[$box xMax] <= $notch_x} {
-      incr body
-      if {[$box yMin] != 0 || [$macro getOrient] ni {R90 R270 MXR90 MYR90}} {
-        error "[$macro getName] is in the body but not turned in its bottom row"
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
       }
+      if {![on_track $iterm]} {
+        error "[$macro getName]/[[$iterm getMTerm] getName] lies off the tracks of its layer"
+      }
+      set pin [$iterm getBBox]
+      set farthest [expr {max($farthest, abs([$pin xCenter] - $centre_x) + abs([$pin yCenter] - $centre_y))}]
     }
   }
-  if {[llength $arm] != 6 || [llength $banks] != 8 || $body != 2} {
-    error "[llength $arm] macros in the upper arm, [llength $banks] FFT banks with $body in the body"
+  if {$farthest > $fft_pin_reach * $dbu} {
+    error "an FFT bank pin lies [um $farthest] um of wire from the short leg's centre, over $fft_pin_reach um"
   }
-  format "%d macros legal, upper arm in facing pairs, FFT pin edges toward the short leg's centre" [llength $macros]
+  if {[llength $arm] != 6 || [llength $banks] != 8} {
+    error "[llength $arm] macros in the upper arm, [llength $banks] FFT banks"
+  }
+  format "%d macros legal, upper arm in facing pairs, FFT banks upright with pins on track toward the short leg's centre, farthest %s um" \
+    [llength $macros] [um $farthest]
 }
 
 # scan chains
