@@ -7,6 +7,9 @@ PNR_DIR = $(BUILD_DIR)/pnr
 
 -include tools/tools.mk
 include flow/config.mk
+include model/model.mk
+include tb/bench.mk
+include scripts/checks/checks.mk
 
 export PNR_DIR NETLIST TECH_LEF SC_LEF MACRO_LEFS LIB_FILES TRACKS_TCL RC_TCL FUNC_SDC CELL_AREA_UM2
 
@@ -120,3 +123,34 @@ check_floorplan: $(PNR_DIR)/3_4_detail_place.done
 
 clean_pnr:
 	rm -rf $(PNR_DIR)
+
+# continuous integration: the function, the flow through placement with its checks, equivalence of the placed
+# netlist, sign-off's early checks on the placed layout, and the own checks that apply before routing
+SIGNOFF_CONFIG ?= signoff/colobus_chnl.toml
+SIGNOFF_CORES ?= 8
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-flow ci-early ci-own
+ci: ci-function ci-flow ci-early ci-own
+
+ci-function:
+	$(MAKE) model-check
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-function
+
+ci-flow:
+	$(MAKE) place_timing check_floorplan place_image
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(PNR_DIR)/3_place.v
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(BUILD_DIR)/signoff/ci-early
+
+# an own check that misses fails CI unless signoff/pending lists it under its own name
+CI_OWN_CHECKS ?= slvt_share strap_share l_utilization fft_read_rule
+ci-own:
+	@failed=0; for check in $(CI_OWN_CHECKS); do \
+	  if ! $(MAKE) --no-print-directory check_$$check CHECKS_NETLIST=$(PNR_DIR)/3_place.v; then \
+	    if grep -q "^$$check " signoff/pending 2>/dev/null; then echo "$$check: listed in signoff/pending"; \
+	    else failed=1; fi; \
+	  fi; \
+	done; exit $$failed
+	$(MAKE) own-check-cases
