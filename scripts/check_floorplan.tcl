@@ -550,7 +550,8 @@ check "routing layers" {
       error "the stack holds [$layer getName] above M7"
     }
   }
-  foreach net [$block getNets] {
+  foreach name $supply_nets {
+    set net [$block findNet $name]
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         set layer [$box getTechLayer]
