@@ -14,25 +14,27 @@ import numpy as np
 SLOTS = 780
 LATENCY = 28
 READ_DELAY = 3
-ENTRIES = 6
+# registers from the operands to the MAC result
+MAC_STAGES = 3
+ENTRIES = 5
 
 PASSES = {
     15: {
         "sets": list(range(12, -1, -1)),
-        "write_order": [0, 9, 2, 3, 4, 5, 6, 7, 8, 1, 10, 11, 12, 13, 14],
-        "compute_order": [0, 2, 3, 6, 4, 5, 7, 1],
+        "write_order": [0, 1, 2, 3, 12, 13, 6, 7, 8, 9, 10, 11, 4, 5, 14],
+        "compute_order": [0, 1, 2, 3, 6, 7, 4, 5],
         "shift": 15,
         # output index: (entry, cycles after the result appears); others leave from the result registers
-        "buffer": {0: (0, 0), 2: (1, 1), 13: (2, 1), 3: (0, 1), 12: (3, 1), 6: (1, 1), 11: (0, 1),
-                   10: (1, 1), 14: (4, 2)},
+        "buffer": {0: (1, 0), 1: (2, 1), 2: (2, 1), 12: (2, 1), 13: (1, 1), 6: (2, 1), 8: (2, 1), 9: (1, 1),
+                   11: (2, 1), 4: (1, 1), 5: (2, 1), 14: (0, 1)},
     },
     13: {
         "sets": [4, 1, 6, 3, 0, 5, 2, 7, 12, 9, 14, 11, 8, 13, 10],
         "write_order": list(range(13)),
-        "compute_order": [0, 4, 2, 1, 3, 5, 6],
+        "compute_order": [0, 3, 1, 2, 4, 5, 6],
         "shift": 16,
-        "buffer": {0: (0, 0), 4: (1, 1), 9: (2, 1), 2: (3, 1), 11: (4, 1), 1: (0, 1), 12: (5, 1),
-                   3: (0, 1), 10: (3, 1), 5: (0, 1), 8: (1, 1)},
+        "buffer": {0: (4, 0), 1: (2, 1), 2: (4, 1), 3: (3, 1), 4: (4, 1), 8: (4, 1), 9: (3, 1), 10: (0, 1),
+                   11: (2, 1), 12: (1, 1)},
     },
 }
 
@@ -208,17 +210,17 @@ def control_table(n):
         row["transfer"] = c == n - 1
         row["swap"] = c < n - 1 and seq[c + 1][1] != seq[c][1]
         row["item"] = seq[c]
-        row["capture"] = seq[(c - 2) % n][1] == "A"
+        row["capture"] = seq[(c - MAC_STAGES) % n][1] == "A"
         row["butterfly"] = None
-        if seq[(c - 2) % n][1] == "B":
+        if seq[(c - MAC_STAGES) % n][1] == "B":
             row["butterfly"] = "pair"
-        if seq[(c - 3) % n][0] == 0:
+        if seq[(c - MAC_STAGES - 1) % n][0] == 0:
             row["butterfly"] = "zero"
         row["store_sum"] = None
         row["store_diff"] = None
         for index, (entry, delay) in buffer.items():
             k = index if index <= half else n - index
-            if (starts[k] + 4 + delay) % n == c:
+            if (starts[k] + MAC_STAGES + 2 + delay) % n == c:
                 row["store_sum" if index <= half else "store_diff"] = entry
         index = PASSES[n]["write_order"][(c - (LATENCY - n - READ_DELAY - 2)) % n]
         if index in buffer:
@@ -238,7 +240,7 @@ def lane_model(n):
     first_item = n + READ_DELAY + 1
     collect = {}
     compute = {}
-    stage = [None, None]
+    stage = [None] * MAC_STAGES
     a_register = None
     sum_register = None
     diff_register = None
@@ -268,12 +270,12 @@ def lane_model(n):
             compute.get(collect_slot(n, a)) and compute[collect_slot(n, a)][0][0] == group
             for a in range(1, half + 1))
         k, phase = row["item"]
-        stage_next = [(group, k, phase) if complete else None, stage[0]]
+        stage_next = [(group, k, phase) if complete else None] + stage[:-1]
 
-        a_next = stage[1] if row["capture"] else a_register
+        a_next = stage[-1] if row["capture"] else a_register
         sum_next, diff_next = sum_register, diff_register
         if row["butterfly"] == "pair":
-            matched = a_register and stage[1] and a_register[:2] == stage[1][:2]
+            matched = a_register and stage[-1] and a_register[:2] == stage[-1][:2]
             sum_next = (a_register[0], a_register[1]) if matched else None
             diff_next = (a_register[0], n - a_register[1]) if matched else None
         elif row["butterfly"] == "zero":

@@ -64,8 +64,8 @@ module fft_address #(
     end
   end
 
-  // radix-15 writes swap outputs 1 and 9, same bank half
-  wire       swapped = REORDER && !radix13 && (position == 4'd1 || position == 4'd9);
+  // radix-15 writes swap outputs 4 and 12, and 5 and 13, each pair in the same bank half
+  wire       swapped = REORDER && !radix13 && position[2:1] == 2'b10;
   wire [3:0] index = swapped ? position ^ 4'd8 : position;
   wire [3:0] r15 = radix13 ? set_value : index;
   wire [3:0] r13 = radix13 ? index : set_value;

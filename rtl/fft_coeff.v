@@ -3,21 +3,15 @@ module fft_coeff (
   input              radix13,
   input        [2:0] pair,
   input              phase_b,
-  output reg [125:0] booth_q,
-  output reg  [41:0] negate_i,
-  output reg  [35:0] correction_i,
-  output reg  [35:0] correction_q,
-  output reg   [3:0] fixed_mode_i,
-  output reg   [3:0] fixed_mode_q,
+  output reg [125:0] booth,
+  output reg  [35:0] correction,
+  output reg   [3:0] fixed_mode,
   output reg         v0_enable
 );
 
   reg [125:0] booth_next;
-  reg  [41:0] negate_next;
-  reg  [35:0] correction_i_next;
-  reg  [35:0] correction_q_next;
-  reg   [3:0] fixed_i_next;
-  reg   [3:0] fixed_q_next;
+  reg  [35:0] correction_next;
+  reg   [3:0] fixed_next;
   reg   [6:0] product;
   reg   [3:0] index;
   reg  [13:0] constant;
@@ -34,17 +28,17 @@ module fft_coeff (
   localparam [35:0] ROWS_PLUS = 36'hff76c0000;
   localparam [35:0] ROWS_MINUS = 36'hff76c0225;
 
+  // the i and q multipliers share every constant, because the lanes hand the i multiplier of the B cycle
+  // the q difference with its sign already inverted
   always @* begin
     // the A cycle adds v0 and the rounding half LSB of the pass
     if (phase_b)
-      correction_q_next = BOOTH_ROWS;
+      correction_next = BOOTH_ROWS;
     else if (radix13)
-      correction_q_next = BOOTH_ROWS + V0_ROW + 36'h8000;
+      correction_next = BOOTH_ROWS + V0_ROW + 36'h8000;
     else
-      correction_q_next = BOOTH_ROWS + V0_ROW + 36'h4000;
-    correction_i_next = correction_q_next;
+      correction_next = BOOTH_ROWS + V0_ROW + 36'h4000;
     booth_next = 126'd0;
-    negate_next = 42'd0;
     for (m = 0; m < 6; m = m + 1) begin
       product = {3'd0, operand_pair(m[2:0], radix13)} * {4'd0, pair};
       index = residue(product, radix13);
@@ -52,41 +46,29 @@ module fft_coeff (
       digits = encode(constant);
       signs = {digits[20], digits[17], digits[14], digits[11], digits[8], digits[5], digits[2]};
       booth_next[21*m +: 21] = digits;
-      negate_next[7*m +: 7] = signs ^ {7{phase_b}};
-      correction_q_next = correction_q_next + spread(signs);
-      correction_i_next = correction_i_next + spread(signs ^ {7{phase_b}});
+      correction_next = correction_next + spread(signs);
     end
 
     // pair 5 of the radix-15 pass on the fixed multiplier
     product = {4'd0, pair} * 7'd5;
     index = residue(product, 1'b0);
-    fixed_i_next = 4'd0;
-    fixed_q_next = 4'd0;
+    fixed_next = 4'd0;
     if (!radix13 && !phase_b) begin
-      fixed_i_next = (index == 4'd0) ? 4'b0001 : 4'b0011;
-      fixed_q_next = fixed_i_next;
-      correction_i_next = correction_i_next + ((index == 4'd0) ? TOP_PLUS : TOP_MINUS_HALF);
-      correction_q_next = correction_q_next + ((index == 4'd0) ? TOP_PLUS : TOP_MINUS_HALF);
+      fixed_next = (index == 4'd0) ? 4'b0001 : 4'b0011;
+      correction_next = correction_next + ((index == 4'd0) ? TOP_PLUS : TOP_MINUS_HALF);
     end else if (!radix13 && index == 4'd5) begin
-      fixed_q_next = 4'b0110;
-      fixed_i_next = 4'b1101;
-      correction_q_next = correction_q_next + TOP_MINUS + ROWS_PLUS;
-      correction_i_next = correction_i_next + TOP_PLUS + ROWS_MINUS;
+      fixed_next = 4'b0110;
+      correction_next = correction_next + TOP_MINUS + ROWS_PLUS;
     end else if (!radix13 && index == 4'd10) begin
-      fixed_q_next = 4'b1101;
-      fixed_i_next = 4'b0110;
-      correction_q_next = correction_q_next + TOP_PLUS + ROWS_MINUS;
-      correction_i_next = correction_i_next + TOP_MINUS + ROWS_PLUS;
+      fixed_next = 4'b1101;
+      correction_next = correction_next + TOP_PLUS + ROWS_MINUS;
     end
   end
 
   always @(posedge clk) begin
-    booth_q <= booth_next;
-    negate_i <= negate_next;
-    correction_i <= correction_i_next;
-    correction_q <= correction_q_next;
-    fixed_mode_i <= fixed_i_next;
-    fixed_mode_q <= fixed_q_next;
+    booth <= booth_next;
+    correction <= correction_next;
+    fixed_mode <= fixed_next;
     v0_enable <= !phase_b;
   end
 

@@ -90,8 +90,8 @@ module fft_engine (
     .addr    (fft_wr_addr)
   );
 
-  // lane controls, decoded two cycles ahead of their use
-  reg  [3:0] collect_index;
+  // lane controls, decoded two cycles ahead of their use, and the items three cycles ahead
+  reg  [3:0] next_position;
   reg  [3:0] collect_pair_index;
   reg  [2:0] collect_slot_next;
   reg  [3:0] lagging;
@@ -99,20 +99,20 @@ module fft_engine (
   reg [12:0] reorder_next;
 
   wire [3:0] half = radix13 ? 4'd6 : 4'd7;
-  wire       phase_b_next = position >= 4'd2 && !position[0];
+  wire       phase_b_next = next_position >= 4'd2 && !next_position[0];
   wire       lagging_b = lagging >= 4'd2 && !lagging[0];
 
   always @* begin
-    collect_index = (position == last_position) ? 4'd0 : position + 4'd1;
-    collect_pair_index = (collect_index <= half) ? collect_index : last_position + 4'd1 - collect_index;
+    next_position = (position == last_position) ? 4'd0 : position + 4'd1;
+    collect_pair_index = (next_position <= half) ? next_position : last_position + 4'd1 - next_position;
     if (radix13 || collect_pair_index <= 4'd4)
       collect_slot_next = collect_pair_index[2:0] - 3'd1;
     else if (collect_pair_index == 4'd5)
       collect_slot_next = 3'd6;
     else
       collect_slot_next = collect_pair_index[2:0] - 3'd2;
-    lagging = (position >= 4'd2) ? position - 4'd2 : position + last_position - 4'd1;
-    pair_next = radix13 ? pair_radix13(position) : pair_radix15(position);
+    lagging = (position >= 4'd3) ? position - 4'd3 : position + last_position - 4'd2;
+    pair_next = radix13 ? pair_radix13(next_position) : pair_radix15(next_position);
     reorder_next = radix13 ? reorder_radix13(position) : reorder_radix15(position);
   end
 
@@ -133,7 +133,6 @@ module fft_engine (
   reg        collect_v0;
   reg        collect_raw;
   reg        collect_pair;
-  reg  [2:0] collect_slot;
   reg        transfer;
   reg        swap;
   reg        capture;
@@ -143,15 +142,15 @@ module fft_engine (
   reg [12:0] reorder;
 
   always @(posedge clk) begin
-    collect_v0_ahead <= collect_index == 4'd0;
-    collect_raw_ahead <= collect_index != 4'd0 && collect_index <= half;
-    collect_pair_ahead <= collect_index > half;
+    collect_v0_ahead <= next_position == 4'd0;
+    collect_raw_ahead <= next_position != 4'd0 && next_position <= half;
+    collect_pair_ahead <= next_position > half;
     collect_slot_ahead <= collect_slot_next;
     transfer_ahead <= position == last_position;
     swap_ahead <= position != 4'd0 && position != last_position;
     capture_ahead <= !lagging_b;
     butterfly_pair_ahead <= lagging_b;
-    butterfly_zero_ahead <= position == 4'd3;
+    butterfly_zero_ahead <= position == 4'd4;
     reorder_ahead <= reorder_next;
     item_pair <= pair_next;
     item_b <= phase_b_next;
@@ -162,7 +161,6 @@ module fft_engine (
     collect_v0 <= collect_v0_ahead;
     collect_raw <= collect_raw_ahead;
     collect_pair <= collect_pair_ahead;
-    collect_slot <= collect_slot_ahead;
     transfer <= transfer_ahead;
     swap <= swap_ahead;
     capture <= capture_ahead;
@@ -173,31 +171,45 @@ module fft_engine (
   end
 
   // constants for the cycle after next
-  wire [125:0] booth_q;
-  wire  [41:0] negate_i;
-  wire  [35:0] correction_i;
-  wire  [35:0] correction_q;
-  wire   [3:0] fixed_mode_i;
-  wire   [3:0] fixed_mode_q;
-  wire         v0_enable;
+  wire [125:0] booth_ahead;
+  wire  [35:0] correction_ahead;
+  wire   [3:0] fixed_mode_ahead;
+  wire         v0_enable_ahead;
 
   fft_coeff u_coeff (
-    .clk          (clk),
-    .radix13      (item_radix13),
-    .pair         (item_pair),
-    .phase_b      (item_b),
-    .booth_q      (booth_q),
-    .negate_i     (negate_i),
-    .correction_i (correction_i),
-    .correction_q (correction_q),
-    .fixed_mode_i (fixed_mode_i),
-    .fixed_mode_q (fixed_mode_q),
-    .v0_enable    (v0_enable)
+    .clk        (clk),
+    .radix13    (item_radix13),
+    .pair       (item_pair),
+    .phase_b    (item_b),
+    .booth      (booth_ahead),
+    .correction (correction_ahead),
+    .fixed_mode (fixed_mode_ahead),
+    .v0_enable  (v0_enable_ahead)
   );
+
+  reg [35:0] correction;
+
+  always @(posedge clk) begin
+    correction <= correction_ahead;
+  end
 
   genvar lane;
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
+      // each lane gets its own copy of the constants and of the collect slot, which drive hundreds of pins
+      // inside the lane; the correction word drives two rows a lane and is shared
+      reg [125:0] booth;
+      reg   [3:0] fixed_mode;
+      reg         v0_enable;
+      reg   [2:0] collect_slot;
+
+      always @(posedge clk) begin
+        booth <= booth_ahead;
+        fixed_mode <= fixed_mode_ahead;
+        v0_enable <= v0_enable_ahead;
+        collect_slot <= collect_slot_ahead;
+      end
+
       fft_lane u_lane (
         .clk              (clk),
         .point            (fft_rdata[36*lane +: 36]),
@@ -207,12 +219,9 @@ module fft_engine (
         .collect_slot     (collect_slot),
         .transfer         (transfer),
         .swap             (swap),
-        .booth_q          (booth_q),
-        .negate_i         (negate_i),
-        .correction_i     (correction_i),
-        .correction_q     (correction_q),
-        .fixed_mode_i     (fixed_mode_i),
-        .fixed_mode_q     (fixed_mode_q),
+        .booth            (booth),
+        .correction       (correction),
+        .fixed_mode       (fixed_mode),
         .v0_enable        (v0_enable),
         .capture          (capture),
         .butterfly_pair   (butterfly_pair),
@@ -234,13 +243,13 @@ module fft_engine (
     input [3:0] step;
     begin
       case (step)
-        4'd1, 4'd2:   pair_radix15 = 3'd2;
-        4'd3, 4'd4:   pair_radix15 = 3'd3;
-        4'd5, 4'd6:   pair_radix15 = 3'd6;
-        4'd7, 4'd8:   pair_radix15 = 3'd4;
-        4'd9, 4'd10:  pair_radix15 = 3'd5;
-        4'd11, 4'd12: pair_radix15 = 3'd7;
-        4'd13, 4'd14: pair_radix15 = 3'd1;
+        4'd1, 4'd2:   pair_radix15 = 3'd1;
+        4'd3, 4'd4:   pair_radix15 = 3'd2;
+        4'd5, 4'd6:   pair_radix15 = 3'd3;
+        4'd7, 4'd8:   pair_radix15 = 3'd6;
+        4'd9, 4'd10:  pair_radix15 = 3'd7;
+        4'd11, 4'd12: pair_radix15 = 3'd4;
+        4'd13, 4'd14: pair_radix15 = 3'd5;
         default:      pair_radix15 = 3'd0;
       endcase
     end
@@ -250,10 +259,10 @@ module fft_engine (
     input [3:0] step;
     begin
       case (step)
-        4'd1, 4'd2:   pair_radix13 = 3'd4;
-        4'd3, 4'd4:   pair_radix13 = 3'd2;
-        4'd5, 4'd6:   pair_radix13 = 3'd1;
-        4'd7, 4'd8:   pair_radix13 = 3'd3;
+        4'd1, 4'd2:   pair_radix13 = 3'd3;
+        4'd3, 4'd4:   pair_radix13 = 3'd1;
+        4'd5, 4'd6:   pair_radix13 = 3'd2;
+        4'd7, 4'd8:   pair_radix13 = 3'd4;
         4'd9, 4'd10:  pair_radix13 = 3'd5;
         4'd11, 4'd12: pair_radix13 = 3'd6;
         default:      pair_radix13 = 3'd0;
@@ -266,21 +275,21 @@ module fft_engine (
     input [3:0] step;
     begin
       case (step)
-        4'd0:    reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd1, 3'd0};
-        4'd1:    reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd2, 3'd0};
-        4'd2:    reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd1, 3'd0};
-        4'd3:    reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd1};
-        4'd4:    reorder_radix15 = {1'b1, 3'd0, 1'b1, 3'd4, 2'd0, 3'd0};
-        4'd5:    reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd3};
-        4'd6:    reorder_radix15 = {1'b1, 3'd1, 1'b1, 3'd2, 2'd0, 3'd2};
-        4'd7:    reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd4};
-        4'd8:    reorder_radix15 = {1'b1, 3'd0, 1'b1, 3'd3, 2'd0, 3'd0};
-        4'd9:    reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd2, 3'd0};
-        4'd10:   reorder_radix15 = {1'b1, 3'd1, 1'b0, 3'd0, 2'd0, 3'd1};
-        4'd11:   reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd0};
-        4'd12:   reorder_radix15 = {1'b0, 3'd0, 1'b1, 3'd0, 2'd1, 3'd0};
-        4'd13:   reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd1, 3'd0};
-        default: reorder_radix15 = {1'b0, 3'd0, 1'b1, 3'd1, 2'd0, 3'd1};
+        4'd0:    reorder_radix15 = {1'b0, 3'd0, 1'b1, 3'd2, 2'd1, 3'd0};
+        4'd1:    reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd2};
+        4'd2:    reorder_radix15 = {1'b1, 3'd1, 1'b1, 3'd2, 2'd0, 3'd1};
+        4'd3:    reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd2, 3'd0};
+        4'd4:    reorder_radix15 = {1'b1, 3'd2, 1'b0, 3'd0, 2'd0, 3'd2};
+        4'd5:    reorder_radix15 = {1'b1, 3'd1, 1'b0, 3'd0, 2'd0, 3'd1};
+        4'd6:    reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd2};
+        4'd7:    reorder_radix15 = {1'b1, 3'd2, 1'b1, 3'd0, 2'd0, 3'd0};
+        4'd8:    reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd1};
+        4'd9:    reorder_radix15 = {1'b1, 3'd2, 1'b1, 3'd1, 2'd0, 3'd2};
+        4'd10:   reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd2};
+        4'd11:   reorder_radix15 = {1'b0, 3'd0, 1'b1, 3'd2, 2'd1, 3'd0};
+        4'd12:   reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd2};
+        4'd13:   reorder_radix15 = {1'b1, 3'd2, 1'b1, 3'd1, 2'd0, 3'd1};
+        default: reorder_radix15 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd2};
       endcase
     end
   endfunction
@@ -289,19 +298,19 @@ module fft_engine (
     input [3:0] step;
     begin
       case (step)
-        4'd0:    reorder_radix13 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd0};
-        4'd1:    reorder_radix13 = {1'b1, 3'd0, 1'b1, 3'd1, 2'd0, 3'd1};
-        4'd2:    reorder_radix13 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd0};
+        4'd0:    reorder_radix13 = {1'b1, 3'd4, 1'b1, 3'd3, 2'd0, 3'd3};
+        4'd1:    reorder_radix13 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd4};
+        4'd2:    reorder_radix13 = {1'b0, 3'd0, 1'b1, 3'd4, 2'd1, 3'd0};
         4'd3:    reorder_radix13 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd1, 3'd0};
-        4'd4:    reorder_radix13 = {1'b1, 3'd0, 1'b0, 3'd0, 2'd2, 3'd0};
-        4'd5:    reorder_radix13 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd1};
-        4'd6:    reorder_radix13 = {1'b1, 3'd1, 1'b1, 3'd2, 2'd0, 3'd2};
-        4'd7:    reorder_radix13 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd3};
-        4'd8:    reorder_radix13 = {1'b1, 3'd3, 1'b1, 3'd4, 2'd0, 3'd4};
-        4'd9:    reorder_radix13 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd5};
-        4'd10:   reorder_radix13 = {1'b1, 3'd0, 1'b1, 3'd5, 2'd0, 3'd0};
-        4'd11:   reorder_radix13 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd0};
-        default: reorder_radix13 = {1'b1, 3'd0, 1'b1, 3'd3, 2'd0, 3'd3};
+        4'd4:    reorder_radix13 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd2, 3'd0};
+        4'd5:    reorder_radix13 = {1'b1, 3'd4, 1'b0, 3'd0, 2'd0, 3'd4};
+        4'd6:    reorder_radix13 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd3};
+        4'd7:    reorder_radix13 = {1'b1, 3'd3, 1'b1, 3'd0, 2'd0, 3'd0};
+        4'd8:    reorder_radix13 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd2};
+        4'd9:    reorder_radix13 = {1'b1, 3'd2, 1'b1, 3'd1, 2'd0, 3'd1};
+        4'd10:   reorder_radix13 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd4};
+        4'd11:   reorder_radix13 = {1'b1, 3'd4, 1'b1, 3'd2, 2'd0, 3'd2};
+        default: reorder_radix13 = {1'b0, 3'd0, 1'b0, 3'd0, 2'd0, 3'd4};
       endcase
     end
   endfunction

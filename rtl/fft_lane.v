@@ -7,12 +7,9 @@ module fft_lane (
   input        [2:0] collect_slot,
   input              transfer,
   input              swap,
-  input      [125:0] booth_q,
-  input       [41:0] negate_i,
-  input       [35:0] correction_i,
-  input       [35:0] correction_q,
-  input        [3:0] fixed_mode_i,
-  input        [3:0] fixed_mode_q,
+  input      [125:0] booth,
+  input       [35:0] correction,
+  input        [3:0] fixed_mode,
   input              v0_enable,
   input              capture,
   input              butterfly_pair,
@@ -44,7 +41,7 @@ module fft_lane (
   reg [35:0] a_q;
   reg [35:0] sum_point;
   reg [35:0] diff_point;
-  reg [35:0] entry [0:5];
+  reg [35:0] entry [0:4];
 
   wire [18:0] point_i = {point[17], point[17:0]};
   wire [18:0] point_q = {point[35], point[35:18]};
@@ -52,6 +49,8 @@ module fft_lane (
   wire [18:0] raw_q = collect_sum_q[collect_slot];
 
   // collect: v0, then the first half raw, then pair sums and differences
+  // the q difference is taken the other way round, so that the i multiplier of the B cycle sees -d_q and
+  // shares its constants with the q multiplier
   always @(posedge clk) begin
     if (collect_v0)
       v0_collect <= point;
@@ -63,7 +62,7 @@ module fft_lane (
       collect_sum_i[collect_slot] <= raw_i + point_i;
       collect_sum_q[collect_slot] <= raw_q + point_q;
       collect_diff_i[collect_slot] <= raw_i - point_i;
-      collect_diff_q[collect_slot] <= raw_q - point_q;
+      collect_diff_q[collect_slot] <= point_q - raw_q;
     end
   end
 
@@ -88,17 +87,8 @@ module fft_lane (
   end
 
   // multiply-accumulate trees
-  wire [125:0] booth_i;
-  wire [35:0]  total_i;
-  wire [35:0]  total_q;
-
-  genvar d;
-  generate
-    for (d = 0; d < 42; d = d + 1) begin : digits
-      assign booth_i[3*d +: 2] = booth_q[3*d +: 2];
-      assign booth_i[3*d+2] = negate_i[d];
-    end
-  endgenerate
+  wire [35:0] total_i;
+  wire [35:0] total_q;
 
   fft_mac u_mac_i (
     .clk           (clk),
@@ -106,9 +96,9 @@ module fft_lane (
     .fixed_operand (operand_i[6]),
     .v0            (v0_compute[17:0]),
     .v0_enable     (v0_enable),
-    .booth         (booth_i),
-    .correction    (correction_i),
-    .fixed_mode    (fixed_mode_i),
+    .booth         (booth),
+    .correction    (correction),
+    .fixed_mode    (fixed_mode),
     .total         (total_i)
   );
 
@@ -118,9 +108,9 @@ module fft_lane (
     .fixed_operand (operand_q[6]),
     .v0            (v0_compute[35:18]),
     .v0_enable     (v0_enable),
-    .booth         (booth_q),
-    .correction    (correction_q),
-    .fixed_mode    (fixed_mode_q),
+    .booth         (booth),
+    .correction    (correction),
+    .fixed_mode    (fixed_mode),
     .total         (total_q)
   );
 

@@ -11,9 +11,11 @@ module fft_mac (
 );
 
   wire [49*36-1:0] rows;
-  wire [5*36-1:0]  partial;
+  wire [10*36-1:0] partial;
+  wire [3*36-1:0]  narrowed;
   wire [2*36-1:0]  last;
-  reg  [5*36-1:0]  partial_q;
+  reg  [10*36-1:0] partial_q;
+  reg  [3*36-1:0]  narrowed_q;
 
   // booth rows, six multipliers of seven digits
   // each row carries its sign bit inverted, and the correction word holds the offsets, so no row is sign-extended
@@ -56,12 +58,13 @@ module fft_mac (
   assign rows[36*47 +: 36] = {6'd0, {~v0[17], v0[16:0]} & {18{v0_enable}}, 12'd0};
   assign rows[36*48 +: 36] = correction;
 
-  // 49 rows to five, registered, then to two and the final add
+  // 49 rows to ten, then to three, each registered, then to two and the final add
+  // four carry-save levels a cycle at most, because a full adder drives its wire slowly once placed
   fft_reduce #(
     .WIDTH   (36),
     .ROWS    (49),
-    .LEVELS  (6),
-    .OUTPUTS (5)
+    .LEVELS  (4),
+    .OUTPUTS (10)
   ) u_first (
     .rows   (rows),
     .result (partial)
@@ -73,16 +76,57 @@ module fft_mac (
 
   fft_reduce #(
     .WIDTH   (36),
-    .ROWS    (5),
-    .LEVELS  (3),
-    .OUTPUTS (2)
+    .ROWS    (10),
+    .LEVELS  (4),
+    .OUTPUTS (3)
   ) u_second (
     .rows   (partial_q),
-    .result (last)
+    .result (narrowed)
   );
 
   always @(posedge clk) begin
-    total <= last[35:0] + last[71:36];
+    narrowed_q <= narrowed;
   end
+
+  fft_reduce #(
+    .WIDTH   (36),
+    .ROWS    (3),
+    .LEVELS  (1),
+    .OUTPUTS (2)
+  ) u_third (
+    .rows   (narrowed_q),
+    .result (last)
+  );
+
+  // the final add is written out as a prefix network, because synthesis thins a plain sum down to the
+  // cycle and the placed wires then take the margin
+  always @(posedge clk) begin
+    total <= prefix_sum(last[35:0], last[71:36], 1'b0);
+  end
+
+  // sklansky carries: at each level the upper half of every block takes the carry out of its lower half
+  function [35:0] prefix_sum;
+    input [35:0] left;
+    input [35:0] right;
+    input        carry_in;
+    reg   [35:0] g;
+    reg   [35:0] p;
+    integer      level;
+    integer      column;
+    begin
+      g = left & right;
+      p = left ^ right;
+      g[0] = g[0] | (p[0] & carry_in);
+      for (level = 0; level < 6; level = level + 1) begin
+        for (column = 0; column < 36; column = column + 1) begin
+          if ((column >> level) % 2 == 1) begin
+            g[column] = g[column] | (p[column] & g[((column >> level) << level) - 1]);
+            p[column] = p[column] & p[((column >> level) << level) - 1];
+          end
+        end
+      end
+      prefix_sum = left ^ right ^ {g[34:0], carry_in};
+    end
+  endfunction
 
 endmodule

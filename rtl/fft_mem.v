@@ -204,9 +204,18 @@ module fft_mem (
   endfunction
 
   integer check;
+  reg     checks_armed;
+
+  // the checks start after the first reset, because a random start state may hold any request
+  initial checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       for (check = 0; check < 8; check = check + 1)
         assert (bank_requests(check[2:0]) <= 4'd1) else $error("fft_mem: bank %0d asked for %0d accesses", check, bank_requests(check[2:0]));
       assert (!r4_we || (!mem_phase && !fft_active)) else $error("fft_mem: radix-4 write outside its cycles");
