@@ -40,4 +40,4 @@ write_db $pnr_dir/3_place.odb
 write_def $pnr_dir/3_place.def
 
 # the equivalence check compares this netlist with the RTL, without the taps
-write_verilog -remove_cells [get_lib_cells $tap_master] $pnr_dir/3_place.v
+write_verilog -remove_cells [list $tap_master] $pnr_dir/3_place.v

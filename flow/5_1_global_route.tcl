@@ -15,7 +15,9 @@ proc route_overflow {log} {
   return $overflow
 }
 
-set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+foreach adjustment $route_layer_adjustments {
+  set_global_routing_layer_adjustment {*}$adjustment
+}
 tee -variable route_log [list global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose]
 puts "overflow after the first global route: [route_overflow $route_log]"
 estimate_parasitics -global_routing

@@ -110,7 +110,7 @@ set sync_first_stage {*stage1*}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL* CKINV*}
 set place_threads 8
 set other_threads 4
-set place_density 0.50
+set place_density 0.38
 set place_seed 1
 
 # timing
@@ -132,7 +132,16 @@ set hold_buffer_names hold*
 
 # global route
 set route_threads 8
-set route_layer_adjustment 0.25
+# capacity held back on each layer; M5 to M7 need no room for pin access, and 0.25 on M6 left one
+# gcell edge beside the grid's straps over its capacity
+set route_layer_adjustments {
+  {M2 0.25}
+  {M3 0.25}
+  {M4 0.25}
+  {M5 0.15}
+  {M6 0.15}
+  {M7 0.15}
+}
 set route_overflow_limit 0
 # worst setup or hold miss, in ps, with which detailed routing may start
 set route_slack_limit 20
