@@ -132,14 +132,14 @@ set hold_buffer_names hold*
 
 # global route
 set route_threads 8
-# capacity held back on each layer; M5 to M7 need no room for pin access, and 0.25 on M6 left one
-# gcell edge beside the grid's straps over its capacity
+# capacity held back on each layer; M5 to M7 need no room for pin access. Over the FFT banks M6 is the only
+# free horizontal layer, and 0.15 there left four gcell edges over capacity at the foot of the short leg
 set route_layer_adjustments {
   {M2 0.25}
   {M3 0.25}
   {M4 0.25}
   {M5 0.15}
-  {M6 0.15}
+  {M6 0.05}
   {M7 0.15}
 }
 set route_overflow_limit 0
