@@ -18,16 +18,17 @@ it for the Farrow while the next frame's WOLA writes the other buffer.
 =====================  ============================================================  =============
 Window                 Resources                                                     Cycles
 =====================  ============================================================  =============
-WOLA                   delay line, coefficients, radix-4 writes in even cycles       195 x 2 + 20
-FFT                    all eight FFT banks every cycle, exclusive                    2 x (195 + 36)
-Selection and Farrow   FFT buffer ``b`` in odd cycles, channel state every cycle     256 x 2 + 18
+WOLA                   delay line, coefficients, radix-4 writes in even cycles       403 to 405
+FFT                    all eight FFT banks every cycle, exclusive                    448
+Selection and Farrow   FFT buffer ``b`` in odd cycles, channel state every cycle     530
 =====================  ============================================================  =============
 
 The WOLA window starts 16 cycles after the frame's last sample, and the FFT window when the WOLA window and the previous
-frame's selection window have ended. WOLA and FFT together take about 872 cycles of the 1,170, and the FFT and
-selection windows together about 992, so the schedule holds at the full input rate with about 170 cycles to spare. The
-last sample of a frame reaches its last channel output after about 16 + 410 + 462 + 530 = 1,418 cycles, against the
-limit of 3,750.
+frame's selection window have ended. WOLA and FFT together take about 853 cycles of the 1,170, and the FFT and
+selection windows together about 978, so the schedule holds at the full input rate with about 190 cycles to spare. The
+FFT passes each take 195 read cycles and trail their writes by 28 cycles (a latency of 4 mod 8 keeps reads and writes on
+different banks). The last sample of a frame reaches its last channel output after 1,400 cycles in the testbench's
+workload run, against the limit of 3,750.
 
 Because a window is never shared and each window ends well inside a frame period, a processed frame never waits for a
 resource. A frame that arrives less than 1,170 cycles after the last processed one is skipped instead of queued, so
@@ -107,10 +108,13 @@ read streams. A strip of about 10 um stays free along the notch's vertical edge 
 registers. The WOLA sits in the body below the coefficient and delay-line banks, and the Farrow and bin selection on
 the body's left, with the output registers against the ch_ pins.
 
-The FFT banks lie turned (42 x 16.7 um) around the engine: two in a row against the bottom edge next to the inner
-corner, two against the short leg's bottom edge, two against the notch's horizontal edge and two upright against the
-short leg's right edge. The engine fills the band between them, so each read register lies within about 150 um of wire
-of its farthest bank pin, inside the rule's budget of 200 um.
+The FFT banks stand upright (16.7 x 42 um) in columns on both sides of a 20 um channel at the short leg's centre,
+with their pins facing it: two stacked pairs on the right, one stacked pair and a single bank on the left, and one bank
+in the body's lower right. The plan first had them turned in rows, but the turned banks' M4 pins lay off the routing
+tracks and, once moved onto them, broke spacing to the banks' own supply pins. Every bank pin lies within 150 um of the
+channel's centre. The FFT engine, at 60,000 cells four times the planned size, fills the short leg and much of the
+body, so the longest read wire is about 340 um. The read rule is still met in timing, with at least 128 ps to spare at
+placement, because each read register sits behind the 8:1 selection alone.
 
 Power grid and stack
 --------------------

@@ -49,8 +49,8 @@ covers it. No requirement was eased.
      - serious
      - dsp_rst_n asserted while a coefficient commit waits on the handshake. The host side cannot see the reset and
        completes OKAY after a long stall.
-     - The dsp reset is synchronized to hclk. While it is seen asserted, every access to the dsp side, a pending one
-       included, ends with ERROR.
+     - The dsp reset is synchronized to hclk. While it is seen asserted, every access to a memory window or a dsp-side
+       register, staging writes and a pending access included, ends with ERROR.
      - Testbench run ``dsp_reset``: accesses during the reset get ERROR, and the first access after it is served.
    * - DR-6
      - serious
@@ -64,8 +64,9 @@ covers it. No requirement was eased.
      - serious
      - The 84 um macros do not fit the upper arm turned on their side, and the farthest FFT bank pin lies about 181 um
        from the engine, not the 100 um first claimed.
-     - The 84 um macros stand upright with their pins in shared vertical channels. The FFT banks lie in rows and a
-       column around the engine. The read rule is budgeted at 200 um of wire.
+     - The 84 um macros stand upright with their pins in shared vertical channels. The FFT banks stand upright in
+       columns facing a channel at the short leg's centre, because turned banks left their M4 pins without router
+       access. The read rule is held by timing: a register in the read cycle, whatever the wire.
      - Placement run with its layout picture and the FFT read paths' slack at SS, recorded in runs/.
    * - DR-8
      - moderate

@@ -24,7 +24,7 @@ Frames
 
 Accepted samples are numbered ``n = 0, 1, 2, ...`` from the release of the dsp reset. Frame ``m`` holds samples
 ``585m`` to ``585m + 584``, so D = 585 and a frame arrives every 1,170 cycles at the full input rate. ``T`` is the
-top-level parameter ``TAPS`` (3 to 5, default 4) and ``L = 780T`` is the window length.
+top-level parameter ``TAPS`` (3 to 5, default 3) and ``L = 780T`` is the window length.
 
 A frame is *eligible* when ``585(m + 1) >= L``, that is when its window holds only samples taken after the reset:
 

@@ -53,8 +53,8 @@ sample every two cycles. Because a frame carries at most 256 outputs and process
 apart, no 1,170 consecutive cycles carry more than 256 outputs (218.8 per 1,000 cycles, against the limit of 0.22 a
 cycle).
 
-The last output of a processed frame leaves at most 3,750 cycles after the frame's last sample is accepted. The design
-value is about 1,450 cycles.
+The last output of a processed frame leaves at most 3,750 cycles after the frame's last sample is accepted. With all
+256 channels enabled the design takes 1,400 cycles (testbench workload run).
 
 Host map
 --------
@@ -111,7 +111,8 @@ hresetn is used directly as a synchronous reset. An address phase sampled at the
 hresetn is high is served.
 
 The dsp reset is synchronized to hclk by two flip-flops. While it is seen asserted, every access to FRAME_COUNT,
-EARLY_COUNT or a memory window completes with a two-cycle ERROR response, and so does one that was already waiting. If
+EARLY_COUNT or a memory window, staging writes to lanes 0 to 6 included, completes with a two-cycle ERROR response and
+has no effect, and so does one that was already waiting. If
 dsp_rst_n is first sampled high at hclk edge H1, an address phase sampled at H3 or later is served. Accesses to the
 channel table then wait until the sweep has finished (about 520 dsp_clk cycles).
 
