@@ -1,0 +1,91 @@
+Verification
+============
+
+The design is verified against the bit-exact reference model (``model/chnl_model.py``), which computes the function of
+*Function and numeric formats* in Python integers and is itself checked against a double-precision channelizer by
+``make model-check``. Its worst error there is 0.77 output LSB against a bound of 2.16 LSB derived from the rounding
+steps. ``model/gen_cases.py`` writes the stimulus and the expected outputs of each testbench run to ``tests/cases/``.
+
+Testbench
+---------
+
+The top-level testbench (``tb/colobus_chnl_tb.sv``) was written from the specification, not from the RTL. It loads the
+coefficients and the channel table through the host map, drives the samples with their gaps, compares every channel
+output with the model in order and checks that ch_i, ch_q and ch_num are zero while ch_valid is low. Each run ends on
+BENCH PASS or BENCH FAIL and has a watchdog.
+
+==========  ====================================================================================
+Run         What it covers
+==========  ====================================================================================
+workload    full input rate, all 256 channels, TAPS as built, every output, the frame, latency and
+            rate figures (DR-9), FRAME_COUNT
+dsp_reset   dsp_rst_n in mid-traffic, ERROR on host accesses during it (DR-5), the first sample at
+            edge E3 after it, the sweep of phase and history, outputs before and after (DR-3)
+host_reset  hresetn during a pending channel-table write (DR-6), a write and read-back in the first
+            hclk cycle after it (DR-4), outputs unaffected
+table_idle  whole channel table loaded and read back with rx_valid low (DR-2)
+inflight    channels disabled while the Farrow holds them (DR-2)
+coef        coefficient load, read-back, rewrites during a WOLA window
+early       early frames, EARLY_COUNT, FRAME_COUNT, IRQ_STATUS, irq and its enable
+edges       bins 0 and 779, steps 1.0, 255.99998 and below 1.0, -131,072 through a negating phase
+            correction (DR-8)
+==========  ====================================================================================
+
+The FFT memory asserts in every run that no bank is asked for two accesses in one cycle (DR-1). The schedule behind it
+is checked by ``model/fft_schedule.py``, a cycle model of both passes that fails at a write-back latency of 27.
+
+The eight runs take about 2 s of Verilator together, and they also pass in the four-state simulator
+(``make bench-4state``).
+
+Coverage and mutants
+--------------------
+
+Over all runs the RTL's lines are 98.3% covered and its branches 97.6%. What is left is unreachable at TAPS 3:
+
+- the saturation of the fold and of the radix-4 stage, since a fold output is at most 98,304 at TAPS 3,
+- the second entry of the delay line's write queue, which only TAPS 5 fills,
+- constants of the FFT coefficient tables that the fixed schedule never selects,
+- the default state of the host interface's state machine.
+
+Sign-off draws 50 mutants. The testbench catches 26 of the 30 drawn over all modules and 19 of the 20 in control logic.
+No legal input reveals the survivors:
+
+- ``pending_wait != 0`` stuck at 1 in frame_sched matters only when a WOLA start is blocked as the wait ends, which the
+  schedule never allows (measured windows end 1,398 cycles after a frame, against 1,170 between processed frames plus
+  the WOLA's 16-cycle delay),
+- a queue entry of the delay line loaded while the queue's head is empty is dead until it is written again,
+- the WOLA clock gate's test enable stuck at 1 keeps the WOLA clock running, which changes only power,
+- an inversion of one Q bit of the Farrow's second history register, as the mutant tool builds it, also flips the
+  register's hold path, so the bit reads right in every cycle that uses it,
+- ``lead_count + 0`` in the WOLA adds coefficient reads at the end of a window that nothing uses.
+
+A second draw (``--seed 2``) found that the reset sweep of the last channel entries went unchecked, and the dsp_reset
+run now checks it. Its remaining survivors are a carry-save bit of the FFT adder trees that data reveals only about once
+in 256 occurrences, a WOLA start seven cycles early (the specification bounds the latency but does not fix it), and
+logic that the fixed schedule never exercises.
+
+Known gaps
+----------
+
+- The testbench never drives hready low during this slave's address phase, as another slave's wait state would.
+- The FFT adder-tree mutant above needs a long full-scale case that the testbench does not have.
+- The gate-level runs of sign-off and the four-state reset check start from random or unknown states. The RTL runs of
+  the testbench start from zero.
+
+Own checks
+----------
+
+Short scripts check what sign-off does not measure. Each fails on its own bad input under ``tests/cases/``.
+
+===================  =====================================================================
+Script               Target
+===================  =====================================================================
+slvt_share           SLVT cells at most 35% of all cells
+strap_share          power straps on at most 25% of the tracks of each layer from M3 to M7
+stack_shapes         no shape on M8, M9, V7 or V8 in the GDS and the abstract
+l_utilization        utilization of the L and the placed cell count against the plan
+fft_read_rule        every FFT bank output reaches a register through the 8:1 selection
+scan-shift           a pattern flushed through every chain in shift mode on the netlist
+xcheck               no control output unknown after reset, in the four-state simulator
+check_floorplan      outline, utilization, keep-outs, pin sides, macros, chains, layers
+===================  =====================================================================
