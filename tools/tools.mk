@@ -19,7 +19,7 @@ SYNTH_VT ?= RVT LVT
 SYNTH_SLVT_MAX_PCT ?= 35
 SYNTH_THREADS ?= 8
 EQCHECK_THREADS ?= 4
-EQCHECK_WALL_S ?= 3600
+EQCHECK_WALL_S ?= 600
 EQCHECK_CLOCKS ?= dsp_clk hclk
 SCAN_OUTPUTS ?= scan_out
 
@@ -86,12 +86,25 @@ tools-force:
 # the netlist under proof: synthesis by default, the placed netlist in CI
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 
+# keys that let something off, each named in the pass line:
+# mode replace frees the registers, because synthesis drops register bits that nothing reads (the low 11 bits of
+# the last WOLA tap's sums), so they cannot pair one to one. No reset is named, so every power-up of the netlist
+# has to act as one of the RTL, a stronger claim than a proof from reset.
+# golden_x dont_care is needed because the reference holds x where the RTL reads past the end of the FFT lanes'
+# 7-entry and 6-entry arrays and in the default arms of full case statements (the x lines of ref.findings). Any
+# value the netlist holds there is correct.
+# control_rule off is needed with two asynchronous clocks. Glitches on clocks and resets go unchecked.
+# constants scan_en 0 restricts the proof to the functional mode, so the scan path is not compared.
+# coarse_cells true reads the word-level reference. It only lets off the form of the golden's controls, which
+# control_rule off already gives up, so the pass line names control_rule off for both.
+
 eqcheck: $(EQCHECK_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(DESIGN_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
 	  || { cat $(EQCHECK_DIR)/ref.log; exit 1; }
+	@grep -E "^(x|z|undriven|full_case|parallel_case) " $(EQCHECK_DIR)/in/ref.findings || true
 	$(PYTHON) tools/drop_outputs.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/$(DESIGN_TOP).v $(SCAN_OUTPUTS)
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	{ echo "input_paths:"; \
@@ -101,7 +114,7 @@ eqcheck: $(EQCHECK_NETLIST)
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(call tools_quoted_list,$(SYNTH_LIBS))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(call tools_quoted_list,$(EQCHECK_CLOCKS))]"; \
 	  echo "control_rule: off"; \
