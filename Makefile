@@ -129,7 +129,7 @@ clean_pnr:
 # netlist, sign-off's early checks on the placed layout, and the own checks that apply before routing
 SIGNOFF_CONFIG ?= signoff/colobus_chnl.toml
 SIGNOFF_CORES ?= 8
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-early ci-own
 ci: ci-function ci-flow ci-early ci-own
@@ -155,3 +155,83 @@ ci-own:
 	  fi; \
 	done; exit $$failed
 	$(MAKE) own-check-cases
+
+# hand-off views of the routed block: abstract, constraints and pin order in one session, then a timing model and
+# parasitics for each corner in a session of its own
+VIEW_CORNERS ?= SS TT FF
+TYPICAL_LIB_FILES ?= $(subst _SS_,_TT_,$(LIB_FILES))
+VIEW_LIB_FILES_SS = $(LIB_FILES)
+VIEW_LIB_FILES_TT = $(TYPICAL_LIB_FILES)
+VIEW_LIB_FILES_FF = $(FAST_LIB_FILES)
+$(TYPICAL_LIB_FILES): $(KIT_STAMP)
+
+# The models leave out the block's own port drivers, which would count the driving cell's delay into every arc.
+# The top times its own drivers against them.
+VIEW_SDC = $(PNR_DIR)/views_undriven.sdc
+$(VIEW_SDC): $(FUNC_SDC) | $(PNR_DIR)/logs
+	awk '/^[[:space:]]*set_driving_cell/ { skip = 1 } skip { skip = /\\$$/; next } { print }' $< > $@.new
+	@if grep -q set_driving_cell $@.new; then echo "set_driving_cell left in $@.new"; exit 1; fi
+	@mv $@.new $@
+
+# $(1) stage, $(2) script, $(3) Liberty files, $(4) constraints, $(5) corner
+define view_stage
+$(PNR_DIR)/$(1).sum: FORCE $(PNR_DIR)/7_eco.done $(3) $(4) $(RC_TCL) $(RCX_RULES) | $(PNR_DIR)/logs
+	@sha256sum $(FLOW_COMMON) flow/$(2).tcl $(PNR_DIR)/final.odb $(3) $(4) $(RC_TCL) $(RCX_RULES) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(PNR_DIR)/$(1).done: $(PNR_DIR)/$(1).sum
+	$(call tool_required,PNR)
+	@rm -f $$@
+	VIEW_CORNER=$(5) VIEW_LIB_FILES="$(strip $(3))" VIEW_SDC=$(4) $(PNR) -exit flow/$(2).tcl 2>&1 | \
+	  tee $(PNR_DIR)/logs/$(1).log
+	@touch $$@
+endef
+
+$(eval $(call view_stage,8_views,8_views,$(LIB_FILES),$(FUNC_SDC),))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stage,8_views_$(corner),8_corner_views,$(VIEW_LIB_FILES_$(corner)),$(VIEW_SDC),$(corner))))
+
+VIEW_FILES = $(addprefix $(PNR_DIR)/$(DESIGN_TOP),.lef .sdc .pins $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef)) \
+  $(PNR_DIR)/final.v
+
+.PHONY: views signoff
+views: $(PNR_DIR)/8_views.done $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/8_views_$(corner).done) | $(PNR_DIR)/reports
+	@missing=0; for file in $(VIEW_FILES); do \
+	  if [ -s $$file ]; then ls -l $$file; else echo "missing view: $$file"; missing=1; fi; \
+	done; exit $$missing
+	@cat $(PNR_DIR)/8_views*.runtime | tee $(PNR_DIR)/reports/views_runtimes.rpt
+	@$(MAKE) --no-print-directory check_stack_shapes CHECKS_GDS= CHECKS_ABSTRACT=$(PNR_DIR)/$(DESIGN_TOP).lef
+
+# Sign-off of the whole build: RTL to GDS and the views, then sign-off and the project's own checks. Every check
+# runs, and the target fails unless sign-off passes outright and each own check passes. A build that fails stops
+# the target before the checks, which would otherwise judge an older layout.
+SIGNOFF_RUN_CORES ?= 4
+SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(DESIGN_TOP)
+SIGNOFF_LOG = $(BUILD_DIR)/signoff/$(DESIGN_TOP).log
+SIGNOFF_SUMMARY = $(BUILD_DIR)/signoff/$(DESIGN_TOP).summary
+
+signoff:
+	$(MAKE) stack synth
+	$(MAKE) place_timing eco
+	$(MAKE) gds
+	$(MAKE) views
+	@mkdir -p $(BUILD_DIR)/signoff
+	@failed=0; : > $(SIGNOFF_SUMMARY); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
+	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1); \
+	if [[ "$$verdict" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; failed=1; fi; \
+	printf '%-12s %s  %s\n' signoff $$result "$${verdict:-no verdict line}" >> $(SIGNOFF_SUMMARY); \
+	for step in own-checks scan-shift xcheck; do \
+	  case $$step in \
+	    own-checks) options="CHECKS_NETLIST=$(PNR_DIR)/final.v CHECKS_DEF=$(PNR_DIR)/final.def \
+	      CHECKS_ABSTRACT=$(PNR_DIR)/$(DESIGN_TOP).lef" ;; \
+	    scan-shift) options="SCAN_NETLIST=$(PNR_DIR)/final.v" ;; \
+	    *) options="" ;; \
+	  esac; \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step $$options; then result=PASS; else result=FAIL; failed=1; fi; \
+	  printf '%-12s %s\n' $$step $$result >> $(SIGNOFF_SUMMARY); \
+	done; \
+	echo "== summary"; cat $(SIGNOFF_SUMMARY); \
+	if [ $$failed -ne 0 ]; then echo "make signoff: FAIL (SIGNOFF OPEN counts as not passed)"; \
+	else echo "make signoff: PASS"; fi; \
+	exit $$failed

@@ -23,5 +23,5 @@ LIB_FILES ?= $(foreach vt,$(VT_FLAVORS), \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# measured from the netlist unless given, in um2
-CELL_AREA_UM2 ?=
+# the netlist's cell area at RTL freeze (commit cd29e8f), in um2, which fixes the outline
+CELL_AREA_UM2 ?= 14180.435
