@@ -208,6 +208,9 @@ SIGNOFF_RUN_CORES ?= 4
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(DESIGN_TOP)
 SIGNOFF_LOG = $(BUILD_DIR)/signoff/$(DESIGN_TOP).log
 SIGNOFF_SUMMARY = $(BUILD_DIR)/signoff/$(DESIGN_TOP).summary
+# Make runs a recipe line that names $(MAKE) even under -n, and the checks' line would then start sign-off. Named
+# through this variable, the line is only printed by make -n.
+SIGNOFF_CHECK_MAKE = $(MAKE) --no-print-directory
 
 signoff:
 	$(MAKE) stack synth
@@ -228,7 +231,7 @@ signoff:
 	    *) options="" ;; \
 	  esac; \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step $$options; then result=PASS; else result=FAIL; failed=1; fi; \
+	  if $(SIGNOFF_CHECK_MAKE) $$step $$options; then result=PASS; else result=FAIL; failed=1; fi; \
 	  printf '%-12s %s\n' $$step $$result >> $(SIGNOFF_SUMMARY); \
 	done; \
 	echo "== summary"; cat $(SIGNOFF_SUMMARY); \

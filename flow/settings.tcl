@@ -157,3 +157,7 @@ set physical_only_cells {FILLER* TAPCELL* DECAP*}
 
 # eco
 set eco_hold_margin 10
+
+# views
+# no wire of the top crosses the block, so each layer in use is closed over the whole abstract
+set abstract_options {-bloat_occupied_layers}
