@@ -1,0 +1,109 @@
+Runs
+====
+
+Each row is one run of the flow. A run that decided something has a record beside this table. WNS and TNS are setup
+at SS in the functional mode, hold is the worst hold slack of the stage's own timing, all in ps. Cells are placed
+standard cells, taps included. Area is the standard-cell area in um2, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+     - Record
+   * - synth-1
+     - f95f09b
+     - synthesis, TAPS 4
+     - -60 (estimate)
+     -
+     -
+     -
+     -
+     - 99,076 (synthesized)
+     - 13,770
+     - `TAPS decision <taps_decision.rst>`_
+   * - place-1
+     - f95f09b
+     - detailed placement, TAPS 4
+     - -62.7
+     - -609.3
+     - not timed
+     -
+     -
+     - 115,472
+     - 16,195
+     - `TAPS decision <taps_decision.rst>`_
+   * - place-2
+     - f95f09b, TAPS 3
+     - detailed placement, TAPS 3
+     - -42.7
+     - -478.9
+     - not timed
+     -
+     -
+     - 110,259
+     - 15,435
+     - `TAPS decision <taps_decision.rst>`_
+   * - route-trial-1
+     - 4dfcc47
+     - detailed route, failed (stand-in netlist)
+     - +27.9 (global route)
+     - 0
+     - +15.1 (FF)
+     - 0
+     - DRT-0073
+     - about 40,000
+     -
+     - `Routing trials <routing_trials.rst>`_
+   * - route-trial-2
+     - 78746e5
+     - detailed route (netlist without the FFT engine)
+     - +49.8
+     - 0
+     - -4.0 (FF)
+     - 0
+     - 0
+     - about 48,000
+     -
+     - `Routing trials <routing_trials.rst>`_
+   * - place-3
+     - 38f66e6
+     - detailed placement, TAPS 3
+     - -50.3
+     - -426.9
+     - not timed
+     -
+     -
+     - 110,003
+     - 15,416
+     - `First placement <first_placement.rst>`_
+   * - place-4
+     - 5a50c29
+     - detailed placement, TAPS 3, three-stage MAC trees
+     - -10.0
+     - -15.4
+     - not timed
+     -
+     -
+     - 113,154
+     - 16,432
+     - `Routed design <route_1.rst>`_
+   * - route-1
+     - 5a50c29
+     - detailed route, ECO, GDS
+     - +29.9
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 0
+     - 120,881
+     -
+     - `Routed design <route_1.rst>`_
