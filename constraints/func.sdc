@@ -56,8 +56,12 @@ set_output_delay {*}$host_outside -min 0 $host_outputs
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$dsp_outside -max 400 $test_inputs
 set_input_delay {*}$dsp_outside -min 0 $test_inputs
-set_output_delay {*}$dsp_outside -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$dsp_outside -min 0 [get_ports {scan_out[*]}]
+
+# scan outputs
+# a chain ends on either clock and its output carries nothing in functional mode, so the port is only bounded
+set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# with no functional data on the port there is no hold relation to keep
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # dsp reset
 # the zero input delay only makes the port a start point for the bound below

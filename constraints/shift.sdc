@@ -70,5 +70,6 @@ set_false_path -hold -from [get_ports dsp_rst_n]
 
 # hclk to dsp_clk
 # in shift every flip-flop takes its scan input, and the chains pass between the clocks only from dsp_clk to hclk,
-# through the lockup latch, so the functional paths from hclk into dsp_clk carry nothing whose hold matters
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks dsp_clk]
+# through the lockup latch, so the functional paths from hclk into dsp_clk registers carry nothing whose hold
+# matters; scan_out keeps its hold check
+set_false_path -hold -from [get_clocks hclk] -to [all_registers -clock dsp_clk]

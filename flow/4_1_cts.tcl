@@ -97,6 +97,9 @@ foreach entry $macro_clocks {
   puts [format "%-32s on %-28s %6.1f um from its buffer" [[$iterm getInst] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# three SRAMs on one leaf stretched its wire to 140 ps of slew at TT, so long clock wires get buffers
+repair_clock_nets -max_wire_length 50
+
 # a clock with few registers can be left without a tree, so a buffer goes after any port or clock gate that
 # still drives clock pins itself
 set untreed {}

@@ -66,10 +66,11 @@ set channel_max_density 40
 # power grid
 set supply_nets {VDD VSS}
 set rail_width 0.018
-# layer width spacing pitch offset; M3 and M4 straps keep clear of the rails' via stacks
+# layer width spacing pitch offset; M3 and M4 straps keep clear of the rails' via stacks. At a pitch of 21.6 um
+# on M3 and M4 and four M7 straps a column, sign-off read 3.4% of static drop on VDD and 7.0% on VSS
 set grid_straps {
-  {M3 0.090 0.360 21.6 2.700}
-  {M4 0.120 0.420 21.6 5.475}
+  {M3 0.090 0.360 10.8 2.700}
+  {M4 0.120 0.420 10.8 5.475}
   {M5 0.120 0.072 5.4  0.300}
   {M6 0.288 0.096 5.4  0.513}
 }
@@ -78,7 +79,7 @@ set bump_pitch 40.0
 set bump_offset 20.0
 set bump_strap_width 0.544
 set bump_strap_pitch 2.0
-set bump_straps_per_column 4
+set bump_straps_per_column 8
 set via_cut_pitch_m6_m7 {0.08 0.08}
 set max_strap_track_share 0.25
 set macro_grid_halo 1.0
@@ -133,13 +134,13 @@ set hold_buffer_names hold*
 # global route
 set route_threads 8
 # capacity held back on each layer; M5 to M7 need no room for pin access. Over the FFT banks M6 is the only
-# free horizontal layer, and 0.15 there left four gcell edges over capacity at the foot of the short leg
+# free horizontal layer; 0.15 and 0.05 there each left gcell edges over capacity at the foot of the short leg
 set route_layer_adjustments {
   {M2 0.25}
   {M3 0.25}
   {M4 0.25}
   {M5 0.15}
-  {M6 0.05}
+  {M6 0.0}
   {M7 0.15}
 }
 set route_overflow_limit 0
