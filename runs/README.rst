@@ -107,3 +107,14 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      - 120,881
      -
      - `Routed design <route_1.rst>`_
+   * - route-2
+     - d34dd9e
+     - detailed route, ECO, GDS
+     - +28.8
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 123,633
+     -
+     - `Second routed design <route_2.rst>`_
