@@ -118,3 +118,25 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      - 123,633
      -
      - `Second routed design <route_2.rst>`_
+   * - signoff-1
+     - 5a50c29
+     - sign-off, stopped in DRC and routing
+     - met (func)
+     - 0
+     - -144.6 (shift)
+     -
+     - not judged
+     -
+     -
+     - `First sign-off run <signoff_1.rst>`_
+   * - signoff-2
+     - d34dd9e
+     - sign-off of the failed and layout checks, stopped in IR and routing
+     - met
+     - 0
+     - met
+     -
+     - 0 beyond stock
+     -
+     -
+     - `Second sign-off run <signoff_2.rst>`_

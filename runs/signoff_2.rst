@@ -1,0 +1,37 @@
+Second sign-off run
+===================
+
+Run signoff-2 judged the routed design of run route-2 (commit d34dd9e) with the configuration of that commit, on the
+checks that the first run failed or did not finish and on the layout checks, with eight cores
+(``--only structure,crossings,constrained,sdc,exceptions,clocks,slack,electrical,power,ir,routing,drc,placement,grid,macros``).
+The session ended before the IR and routing checks had finished, so those are not judged here.
+
+==============  =======  =====================================================================================
+Check           Verdict  Detail
+==============  =======  =====================================================================================
+structure       pass     the six ignored host inputs and the lockup latch listed
+crossings       pass     the held request fields are qualified, scan_out's crossing is taken on its reason
+placement       pass
+grid, macros    pass
+drc             pass     166 of 828 windows; 79,397 markers in 14 rules that stock blocks break too
+electrical      pass
+slack           pass     36 of 36: setup and hold in both modes at SS, TT and FF
+power           pass
+exceptions      pass
+constrained     pass     19 of 19
+sdc             pass     21 of 21
+clocks          fail     clock-pin slew at TT 78.3 ps against 60 on 5 of 17,906 pins
+ir, routing     not run  stopped with the session
+==============  =======  =====================================================================================
+
+Excerpt::
+
+    PASS  drc          3 of 3 items passed, 2611 s
+            note: 79397 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  slack        36 of 36 items passed, 2919 s
+    FAIL  clocks       14 of 16 items passed, 3858 s
+            fail slew/func/TT: 78.308 ps (at most 60), u_fft_mem.bank_wdata[3][29]$_DFF_P_/CLK; 5 of 17906 pins over
+
+Buffering the long clock wires took the worst clock-pin slew from 140 ps on 24 pins to 78 ps on 5, all still on the
+leaf that feeds the FFT banks' clock pins. The next step is one buffer for each SRAM clock pin beside the SRAM, so that
+no leaf net runs across the short leg, then a whole run with ``--record``.
