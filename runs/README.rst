@@ -131,7 +131,7 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      - `First sign-off run <signoff_1.rst>`_
    * - signoff-2
      - d34dd9e
-     - sign-off of the failed and layout checks, stopped in IR and routing
+     - sign-off of the failed and layout checks, stopped in routing
      - met
      - 0
      - met

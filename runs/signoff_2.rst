@@ -4,7 +4,7 @@ Second sign-off run
 Run signoff-2 judged the routed design of run route-2 (commit d34dd9e) with the configuration of that commit, on the
 checks that the first run failed or did not finish and on the layout checks, with eight cores
 (``--only structure,crossings,constrained,sdc,exceptions,clocks,slack,electrical,power,ir,routing,drc,placement,grid,macros``).
-The session ended before the IR and routing checks had finished, so those are not judged here.
+The session ended before the routing check had finished, so routing is not judged here.
 
 ==============  =======  =====================================================================================
 Check           Verdict  Detail
@@ -21,7 +21,8 @@ exceptions      pass
 constrained     pass     19 of 19
 sdc             pass     21 of 21
 clocks          fail     clock-pin slew at TT 78.3 ps against 60 on 5 of 17,906 pins
-ir, routing     not run  stopped with the session
+ir              fail     VDD 2.64% (18.5 mV) passes, VSS 5.80% (40.6 mV) at u_fft_mem.u_bank_5; 89.1 mW in all
+routing         not run  stopped with the session
 ==============  =======  =====================================================================================
 
 Excerpt::
@@ -31,7 +32,15 @@ Excerpt::
     PASS  slack        36 of 36 items passed, 2919 s
     FAIL  clocks       14 of 16 items passed, 3858 s
             fail slew/func/TT: 78.308 ps (at most 60), u_fft_mem.bank_wdata[3][29]$_DFF_P_/CLK; 5 of 17906 pins over
+    FAIL  ir           1 of 2 items passed, 4549 s
+            fail drop/VSS: 5.803 % (at most 3), 40.6 mV at u_fft_mem.u_bank_5.u_macro (351.064, 101.904)
 
 Buffering the long clock wires took the worst clock-pin slew from 140 ps on 24 pins to 78 ps on 5, all still on the
 leaf that feeds the FFT banks' clock pins. The next step is one buffer for each SRAM clock pin beside the SRAM, so that
-no leaf net runs across the short leg, then a whole run with ``--record``.
+no leaf net runs across the short leg.
+
+The stronger grid took the VDD drop from 3.43% to 2.64% and the VSS drop from 7.02% to 5.80%. The VSS peak stays at FFT
+bank 5 against the short leg's right edge, 51 um from the nearest VSS bump column (the columns lie at 60, 140, 220 and
+300 um, and the VDD column at 340 um is the last before the edge at 359.4 um). The next step is to give that edge a
+VSS feed, by placing the bump array so that each net has a column within reach of both edges of the short leg, then a
+whole run with ``--record``.
