@@ -99,9 +99,22 @@ dsp_rst_n alone    The datapath, the frame count and alignment, FRAME_COUNT and 
                    samples are dropped. ch_valid is low. After the reset the channel state is swept, which
                    clears every channel's phase and history and keeps its enable, bin and step. The
                    coefficient memory and the channel configuration are kept.
-hresetn alone      IRQ_ENABLE, IRQ_STATUS and the staging register clear, hreadyout is high, hresp low,
-                   hrdata zero and irq low. The datapath keeps running with its configuration.
+hresetn alone      IRQ_ENABLE and IRQ_STATUS clear, hreadyout is high, hresp low, hrdata zero and irq low.
+                   The staging register keeps its contents. The datapath keeps running with its
+                   configuration.
+Both together      As dsp_rst_n alone, except that the sweep clears every channel entry whole, so every
+                   channel is disabled. Coefficients are kept. Power-up must assert both resets together.
 =================  ========================================================================================
+
+The two resets count as together when hresetn is low at a rising edge of hclk at least 4 ns before dsp_rst_n rises,
+and the sweep that follows then clears the table. A host reset that ends less than 8 ns before dsp_rst_n falls may also
+clear it. Otherwise a reset of either domain alone keeps every channel's enable, bin and step, because SRAM contents
+survive a reset and are random only at power-up. After power-up the staging register is undefined until it is
+written.
+
+The staging register, the held address, direction and data of a request have no reset. hresetn asserts at any time
+relative to hclk, so it may reach the request flip-flop one edge later than other flip-flops. The dsp side then
+copies a staged word that is whole, and the interrupted commit writes either the whole word or nothing.
 
 dsp_rst_n is synchronized to dsp_clk by two flip-flops. If dsp_rst_n is first sampled high at rising edge E1 of
 dsp_clk, the first sample that can be accepted is the one presented at edge E3. Sample numbering and frame alignment

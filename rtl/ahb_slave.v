@@ -17,6 +17,7 @@ module ahb_slave #(
   output reg         hresp,
   output reg [31:0]  hrdata,
   output             irq,
+  output reg         host_reset,
   output reg         host_we,
   output reg [7:0]   host_addr,
   output reg [255:0] host_wdata,
@@ -219,16 +220,19 @@ module ahb_slave #(
   end
 
   // staging register
+  // it has no reset, because an hresetn that asserts between clock edges may miss the request flop; the dsp side
+  // then copies the staged word whole, never partly cleared
   integer i;
 
   always @(posedge hclk) begin
-    if (!hresetn) begin
-      staging <= 0;
-    end else begin
-      for (i = 0; i < 7; i = i + 1)
-        if (stage_write && lane == i[2:0])
-          staging[32 * i +: 32] <= hwdata;
-    end
+    for (i = 0; i < 7; i = i + 1)
+      if (stage_write && lane == i[2:0])
+        staging[32 * i +: 32] <= hwdata;
+  end
+
+  // host reset, registered for the dsp side's synchronizer
+  always @(posedge hclk) begin
+    host_reset <= !hresetn;
   end
 
   // early-frame interrupt

@@ -35,6 +35,7 @@ module colobus_chnl #(
 
   // resets and gated clocks
   wire dsp_rst_n_sync;
+  wire host_reset;
   wire wola_clk;
   wire fft_clk;
   wire farrow_clk;
@@ -346,6 +347,7 @@ module colobus_chnl #(
   chan_state u_chan_state (
     .clk             (dsp_clk),
     .rst_n           (dsp_rst_n_sync),
+    .host_reset      (host_reset),
     .state_rd         (state_rd),
     .state_wr         (state_wr),
     .state_addr       (state_addr),
@@ -379,6 +381,7 @@ module colobus_chnl #(
     .hresp           (hresp),
     .hrdata          (hrdata),
     .irq             (irq),
+    .host_reset      (host_reset),
     .host_we         (host_we),
     .host_addr       (host_addr),
     .host_wdata      (host_wdata),
