@@ -114,7 +114,8 @@ Radix-4 writes into fft_mem: ``r4_we``, ``r4_bank[11:0]`` (bank of point ``i`` i
 
 Selection reads from fft_mem: ``sel_re``, ``sel_bank[2:0]``, ``sel_addr[7:0]``. ``sel_rdata[35:0]`` holds the
 point in the third cycle after ``sel_re`` (a request in cycle ``t`` gives data in a register in cycle ``t + 3``) and
-keeps it until the next read.
+keeps it until the next read. It is the register of engine read lane 0, which selection reads share, because the two
+never read in the same cycle.
 
 Host ports (ahb_slave to coef_store and chan_state): ``host_we``, ``host_addr[7:0]`` and ``host_wdata[255:0]`` are
 shared, ``coef_host_req`` and ``chan_host_req`` select the target. A target performs the access in a cycle that its

@@ -10,7 +10,7 @@ module fft_mem (
   input              sel_re,
   input        [2:0] sel_bank,
   input        [7:0] sel_addr,
-  output reg  [35:0] sel_rdata,
+  output      [35:0] sel_rdata,
   input              fft_re,
   input       [11:0] fft_rd_bank,
   input       [31:0] fft_rd_addr,
@@ -176,17 +176,18 @@ module fft_mem (
 
       assign lane_data[i] = term[0] | term[1] | term[2] | term[3] | term[4] | term[5] | term[6] | term[7];
 
+      // lane 0 also takes selection reads, which never share a cycle with engine reads, so that no bank output
+      // fans out to a second register far from the banks
+      wire capture = returning[i] | (i == 0 && returning_sel);
+
       always @(posedge clk) begin
-        if (returning[i])
+        if (capture)
           fft_rdata[36*i +: 36] <= lane_data[i];
       end
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (returning_sel)
-      sel_rdata <= lane_data[0];
-  end
+  assign sel_rdata = fft_rdata[35:0];
 
   // one access per bank and cycle (DR-1), each requester in its own cycles
   function [3:0] bank_requests;
