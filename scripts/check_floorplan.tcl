@@ -271,6 +271,10 @@ check "macro placement and orientation" {
     if {$x % $grid || $y % $grid} {
       error "[$macro getName] is off the manufacturing grid"
     }
+    # gates of a FinFET SRAM run in one direction only, so a macro may be mirrored but never turned
+    if {[$macro getOrient] ni {R0 MX MY R180}} {
+      error "[$macro getName] is turned to [$macro getOrient]"
+    }
     if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $width || [$box yMax] > $height
         || ([$box xMax] > $notch_x && [$box yMax] > $notch_y)} {
       error "[$macro getName] lies outside the die"
