@@ -219,7 +219,7 @@ signoff:
 	$(MAKE) views
 	@mkdir -p $(BUILD_DIR)/signoff
 	@failed=0; : > $(SIGNOFF_SUMMARY); \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
 	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1); \
 	if [[ "$$verdict" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; failed=1; fi; \
 	printf '%-12s %s  %s\n' signoff $$result "$${verdict:-no verdict line}" >> $(SIGNOFF_SUMMARY); \

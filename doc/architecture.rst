@@ -124,7 +124,10 @@ from the technology LEF, the RC rules, the layer lists, the track definitions an
 read only that copy. Signals route on M2 to M7.
 
 The grid has M1 and M2 rails under the rows and straps on M3 to M7. No layer from M3 to M7 gives more than 25% of its
-tracks to the grid, which leaves M6 and M7 for the FFT and WOLA buses. The M7 straps run under the columns of a 40 um
-bump array over the L, VDD and VSS alternating, and sign-off takes the bumps as the grid's sources. The SRAMs' M4 supply
+tracks to the grid, which leaves M6 and M7 for the FFT and WOLA buses. The bumps of the 40 um array over the L alternate VDD
+and VSS along every row and column, so each column carries both nets. Under each column a bundle of eight M7 straps at
+a 2 um pitch alternates VDD and VSS, and each bump feeds the four straps of its own net. Every point of the L then lies
+within about 20 um, across the straps, of a column of either net. With whole columns of one net, the short leg's right
+edge lay 51 um from the nearest VSS column. Sign-off takes the bumps as the grid's sources. The SRAMs' M4 supply
 pins are strapped from M5. The static drop must stay within 3% of 0.7 V (21 mV) on each rail, with the SRAMs at 2, 3
 and 5 mW.

@@ -29,13 +29,12 @@ foreach strap $grid_straps {
   lassign $strap layer strap_width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing $spacing -pitch $pitch -offset $offset
 }
-foreach net [list $power $ground] column_offset [list 0 $bump_pitch] {
-  for {set strap 0} {$strap < $bump_straps_per_column} {incr strap} {
-    set offset [expr {$bump_offset + $column_offset + ($strap - ($bump_straps_per_column - 1) / 2.0) * $bump_strap_pitch - $bump_strap_width / 2.0}]
-    # without -extend_to_boundary the straps end 9 nm beyond the die's bottom and top edges
-    add_pdn_stripe -grid core -layer M7 -width $bump_strap_width -pitch [expr {2 * $bump_pitch}] -offset $offset -nets $net \
-      -extend_to_boundary
-  }
+for {set strap 0} {$strap < $bump_straps_per_column} {incr strap} {
+  set net [lindex [list $power $ground] [expr {$strap % 2}]]
+  set offset [expr {$bump_offset + ($strap - ($bump_straps_per_column - 1) / 2.0) * $bump_strap_pitch - $bump_strap_width / 2.0}]
+  # without -extend_to_boundary the straps end 9 nm beyond the die's bottom and top edges
+  add_pdn_stripe -grid core -layer M7 -width $bump_strap_width -pitch $bump_pitch -offset $offset -nets $net \
+    -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}

@@ -70,8 +70,21 @@ proc net_driver {net} {
   return {}
 }
 
-# each SRAM joins the leaf net whose buffer is nearest its clock pin
+proc net_driver_input {net} {
+  set driver [net_driver $net]
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return {}
+}
+
+# each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net above the nearest leaf buffer, so
+# that no leaf wire runs from the registers across to a macro and the macro sits at the registers' depth
+set buffer_master [[ord::get_db] findMaster $cts_leaf_buffer]
 set macro_leaf_nets {}
+set index 0
 foreach entry $macro_clocks {
   lassign $entry iterm net
   set pin [$iterm getBBox]
@@ -92,10 +105,33 @@ foreach entry $macro_clocks {
   if {$best eq {}} {
     fail "no tree below [$net getName] for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  lappend macro_leaf_nets [$best getName]
-  puts [format "%-32s on %-28s %6.1f um from its buffer" [[$iterm getInst] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  set feed [net_driver_input $best]
+  if {$feed eq {}} {
+    fail "the leaf buffer of [$best getName] has no input net"
+  }
+
+  set macro [$iterm getInst]
+  set macro_box [$macro getBBox]
+  set gap [expr {round(1.0 * $dbu)}]
+  if {abs([$pin xCenter] - [$macro_box xMin]) < abs([$pin xCenter] - [$macro_box xMax])} {
+    set x [expr {[$macro_box xMin] - $gap - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clock_macro_$index]
+  set leaf_net [odb::dbNet_create $block clock_macro_$index]
+  $leaf_net setSigType CLOCK
+  $buffer setLocation $x [$pin yCenter]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  lappend macro_leaf_nets [$leaf_net getName]
+  puts [format "%-32s on %-20s fed from %-28s" [$macro getName] [$leaf_net getName] [$feed getName]]
+  incr index
 }
+
+global_connect
 
 # three SRAMs on one leaf stretched its wire to 140 ps of slew at TT, so long clock wires get buffers
 repair_clock_nets -max_wire_length 50

@@ -74,7 +74,9 @@ set grid_straps {
   {M5 0.120 0.072 5.4  0.300}
   {M6 0.288 0.096 5.4  0.513}
 }
-# bump columns alternate VDD and VSS; a bundle of M7 straps runs under each column
+# the bumps alternate VDD and VSS along both rows and columns, and each column's bundle of M7 straps alternates
+# too. With whole columns of one net, the short leg's right edge lay 51 um from the nearest VSS column and dropped
+# 5.8% on VSS
 set bump_pitch 40.0
 set bump_offset 20.0
 set bump_strap_width 0.544

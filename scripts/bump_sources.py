@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Print sign-off's [power] sources: the 40 um bump array over the L, fed on the M7 straps below each bump."""
+"""Print sign-off's [power] sources: the 40 um bump array over the L, VDD and VSS alternating along rows and columns,
+fed on the M7 straps of its own net below each bump."""
 import argparse
 import re
 import sys
@@ -44,16 +45,20 @@ def main():
     column = 0
     x = args.offset
     while x < width:
-        net = "VDD" if column % 2 == 0 else "VSS"
+        row = 0
         y = args.offset
         while y < height:
-            # a bump feeds the column's straps where it sits; each must stay inside the L
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
+            # a bump feeds its own net's straps in the bundle below it; each point must stay inside the L
             for strap in range(args.straps):
+                if ("VDD" if strap % 2 == 0 else "VSS") != net:
+                    continue
                 strap_x = x + (strap - (args.straps - 1) / 2.0) * args.strap_pitch
                 if all(inside(points, strap_x + dx, y + dy) for dx in (-args.margin, args.margin)
                        for dy in (-args.margin, args.margin)):
                     sources[net].append((strap_x, y))
             y += args.pitch
+            row += 1
         x += args.pitch
         column += 1
 
