@@ -21,7 +21,7 @@ KIT_INPUTS = $(KIT_STAMP) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(LIB_FILES) $(TRA
 $(filter-out $(KIT_STAMP),$(KIT_INPUTS)): $(KIT_STAMP)
 
 .PHONY: FORCE floorplan pins macros pdn taps scan_swap global_place_early scan_stitch global_place \
-  detail_place place place_timing place_image check_floorplan clean_pnr cts route final eco gds
+  detail_place place place_timing place_image route_image check_floorplan clean_pnr cts route final eco gds
 FORCE:
 
 $(PNR_DIR)/logs $(PNR_DIR)/reports:
@@ -117,6 +117,12 @@ place_image: $(PNR_DIR)/3_4_detail_place.done | $(PNR_DIR)/reports
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(IMAGE_PNG) IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  $(OPENROAD) -no_splash -gui -exit scripts/layout_image.tcl 2>&1 | tee $(PNR_DIR)/logs/place_image.log
 
+# picture of the routed design for its run record, cut to 1,000 pixels and 64 colours
+ROUTE_IMAGE ?= $(PNR_DIR)/reports/final_small.png
+route_image: $(PNR_DIR)/7_eco.done | $(PNR_DIR)/reports
+	$(MAKE) place_image IMAGE_DEF=$(PNR_DIR)/final.def IMAGE_PNG=$(PNR_DIR)/reports/final.png IMAGE_WIDTH=2000
+	convert $(PNR_DIR)/reports/final.png -resize 1000x -colors 64 $(ROUTE_IMAGE)
+
 CHECK_DEF ?= $(PNR_DIR)/3_place.def
 check_floorplan: $(PNR_DIR)/3_4_detail_place.done
 	$(call tool_required,OPENROAD)
@@ -136,6 +142,7 @@ ci: ci-function ci-flow ci-early ci-own
 
 ci-function:
 	$(MAKE) model-check
+	$(MAKE) bench
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-function
 
 ci-flow:

@@ -76,7 +76,10 @@
       "+test=inflight",
       "+test=coef",
       "+test=early",
-      "+test=edges"
+      "+test=edges",
+      "+test=power_up +sram_random=4021",
+      "+test=sweep_race",
+      "+test=sel_overlap"
     ],
     "timescale": "1ns/1ps"
   },

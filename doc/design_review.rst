@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the
 plan. Each finding below was shown with a failing case. The table gives the project's fix and the test or run that
-covers it. No requirement was eased.
+covers it. No requirement was eased. DR-11 to DR-15 come from a second reading of the plan against the requirements,
+made after the first routed design, and each was run on the design as it then stood.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +87,44 @@ covers it. No requirement was eased.
      - TAPS is set from the first synthesis and the first placement together, counting clock tree, hold and repair
        cells.
      - The first synthesis and placement runs in runs/, with cell counts by unit and the TAPS decision.
+   * - DR-11
+     - serious
+     - At power-up the channel-state SRAM is random, so about half of the channels are enabled. The sweep after the dsp
+       reset keeps every enable, and the host cannot load the table until the reset has ended, so samples of channels
+       that were never configured leave on ch_valid.
+     - The registered host reset crosses to dsp_clk through a synchronizer. When it is seen during the dsp reset, as at
+       power-up, the sweep clears whole entries. A reset of either domain alone keeps the table.
+     - Testbench run ``power_up`` (random SRAM start state, no output before the host loads a channel, the table kept
+       through later resets of either domain alone). It fails on the design before the fix.
+   * - DR-12
+     - serious
+     - hresetn asserts at any time relative to hclk and may reach the request flip-flop one edge later than the
+       staging register. The request then rises with a staged word that is partly cleared, and the dsp side writes it.
+     - The staging register, like the held address, direction and data, has no reset. An interrupted commit writes
+       the whole word or nothing.
+     - Testbench run ``reset_edge``, which emulates the late request flip-flop with a force for one hclk period and
+       reads the word back. It fails on the design before the fix. Because the force reaches inside the design, the
+       run is built only by ``make bench`` (in CI), not by sign-off's bench.
+   * - DR-13
+     - serious
+     - FFT banks turned by 90 degrees put the macro's gates across the only direction that the process allows, and
+       leave their M4 supply pins parallel to the M5 straps, so most get no via. An abstract macro passes DRC and LVS
+       either way.
+     - Every macro stands upright, mirrored at most (R0, MX, MY or R180). The FFT banks stand in columns beside the
+       engine's channel (DR-7).
+     - The floorplan check's macro placement and orientation test, in CI. It was seen to fail on a placed DEF with one
+       FFT bank turned to R90.
+   * - DR-14
+     - serious
+     - The channel-state sweep reads an entry and writes it back one cycle later. A host write to that entry in the free
+       cycle between them is acknowledged and then overwritten with the old configuration.
+     - Host accesses to the channel table wait, with hreadyout low, until the sweep has finished.
+     - Testbench run ``sweep_race``, a committed write to the entry being swept at every hclk offset across the sweep.
+   * - DR-15
+     - serious
+     - Selection of frame k overlaps the WOLA window of frame k + 1 in the same eight FFT banks. Radix-4 writes take two
+       banks every cycle and the host chooses the bins, so with both at a fixed rate a selection read meets a write.
+     - The radix-4 stage writes only in even memory-phase cycles and selection reads only in odd ones (DR-1).
+     - The assertion in fft_mem on bank accesses and memory phases, active in every run, and testbench run
+       ``sel_overlap``, whose bins lie in the banks that the next window writes first. Built by ``make bench``, it
+       also counts the cycle pairs with both a selection read and a radix-4 write (186) and fails at none.

@@ -14,28 +14,56 @@ coefficients and the channel table through the host map, drives the samples with
 output with the model in order and checks that ch_i, ch_q and ch_num are zero while ch_valid is low. Each run ends on
 BENCH PASS or BENCH FAIL and has a watchdog.
 
-==========  ====================================================================================
-Run         What it covers
-==========  ====================================================================================
-workload    full input rate, all 256 channels, TAPS as built, every output, the frame, latency and
-            rate figures (DR-9), FRAME_COUNT
-dsp_reset   dsp_rst_n in mid-traffic, ERROR on host accesses during it (DR-5), the first sample at
-            edge E3 after it, the sweep of phase and history, outputs before and after (DR-3)
-host_reset  hresetn during a pending channel-table write (DR-6), a write and read-back in the first
-            hclk cycle after it (DR-4), outputs unaffected
-table_idle  whole channel table loaded and read back with rx_valid low (DR-2)
-inflight    channels disabled while the Farrow holds them (DR-2)
-coef        coefficient load, read-back, rewrites during a WOLA window
-early       early frames, EARLY_COUNT, FRAME_COUNT, IRQ_STATUS, irq and its enable
-edges       bins 0 and 779, steps 1.0, 255.99998 and below 1.0, -131,072 through a negating phase
-            correction (DR-8)
-==========  ====================================================================================
+===========  ====================================================================================
+Run          What it covers
+===========  ====================================================================================
+workload     full input rate, all 256 channels, TAPS as built, every output, the frame, latency and
+             rate figures (DR-9), FRAME_COUNT
+dsp_reset    dsp_rst_n in mid-traffic, ERROR on host accesses during it (DR-5), the first sample at
+             edge E3 after it, the sweep of phase and history, outputs before and after (DR-3)
+host_reset   hresetn during a pending channel-table write (DR-6), a write and read-back in the first
+             hclk cycle after it (DR-4), outputs unaffected, and a lane-7 write after hresetn that
+             commits the lanes staged before it, because the staging register has no reset
+table_idle   whole channel table loaded and read back with rx_valid low (DR-2)
+inflight     channels disabled while the Farrow holds them (DR-2)
+coef         coefficient load, read-back, rewrites during a WOLA window
+early        early frames, EARLY_COUNT, FRAME_COUNT, IRQ_STATUS, irq and its enable
+edges        bins 0 and 779, steps 1.0, 255.99998 and below 1.0, -131,072 through a negating phase
+             correction (DR-8)
+power_up     random SRAM start state (``+sram_random``) and both resets, as at power-up, then
+             full-rate frames with no output while the whole table reads disabled. Three channels
+             loaded in mid-stream give outputs of those channel numbers alone. A dsp reset alone
+             and then hresetn alone keep their configuration, with every output after the dsp reset
+             compared (DR-11)
+reset_edge   hresetn at the edge where a channel-table or coefficient commit raises its request, or
+             one edge later, with the late request flip-flop emulated by forcing it high for one more
+             hclk period. The word read back is the old or the new one, never a mix (DR-12)
+sweep_race   a dsp reset for each hclk offset from H3 to past the end of the sweep, and a commit of a
+             whole entry (phase and history included) at that offset to the channel the sweep is
+             about to reach, read back after the sweep (DR-14)
+sel_overlap  full input rate with all 256 channels, bins of channels 128 to 255 in FFT banks 0 and 1
+             and the rest in every bank, every output compared, and the count of selection reads in
+             the cycle after a radix-4 write (``FIGURE sel_r4_pairs``), which must not be zero in the
+             probe build (DR-15)
+===========  ====================================================================================
+
+Sign-off runs the testbench with the run list of ``design.json``, on the RTL and again on the synthesized and the final
+netlists. These netlists are flat, so the testbench it builds must not refer to any signal inside the design. The two
+probes that do are compiled only with the ``BENCH_PROBES`` define, which ``make bench`` and ``make bench-4state`` set:
+
+- ``reset_edge`` forces the request flip-flop of the host interface. It is left out of ``design.json`` and runs only in
+  the probe build. Without the define it ends on BENCH FAIL, because its check cannot be made.
+- ``sel_overlap`` takes the FFT memory's selection-read and radix-4 write strobes for its pair count. Sign-off runs it
+  as well, and there it compares the outputs alone.
+
+Sign-off therefore runs eleven of the twelve runs, all except ``reset_edge``.
 
 The FFT memory asserts in every run that no bank is asked for two accesses in one cycle (DR-1). The schedule behind it
 is checked by ``model/fft_schedule.py``, a cycle model of both passes that fails at a write-back latency of 27.
 
-The eight runs take about 2 s of Verilator together, and they also pass in the four-state simulator
-(``make bench-4state``).
+The twelve runs of ``make bench`` take about 4 s of Verilator together, and they also pass in the four-state simulator
+(``make bench-4state``). The SRAM models take an optional random start state (``+sram_random=SEED``), which only
+``power_up`` uses. Its seed is given with the run's arguments in ``design.json``.
 
 Coverage and mutants
 --------------------
@@ -70,7 +98,7 @@ Known gaps
 - The testbench never drives hready low during this slave's address phase, as another slave's wait state would.
 - The FFT adder-tree mutant above needs a long full-scale case that the testbench does not have.
 - The gate-level runs of sign-off and the four-state reset check start from random or unknown states. The RTL runs of
-  the testbench start from zero.
+  the testbench start from zero, except for the SRAM contents in ``power_up``.
 
 Own checks
 ----------
