@@ -118,7 +118,7 @@ foreach entry $macro_clocks {
   } else {
     set x [expr {[$macro_box xMax] + $gap}]
   }
-  set buffer [odb::dbInst_create $block $buffer_master clock_macro_$index]
+  set buffer [odb::dbInst_create $block $buffer_master clock_macro_buffer_$index]
   set leaf_net [odb::dbNet_create $block clock_macro_$index]
   $leaf_net setSigType CLOCK
   $buffer setLocation $x [$pin yCenter]
@@ -152,7 +152,7 @@ foreach pin [get_pins -quiet [all_registers -clock_pins]] {
 }
 foreach net $untreed {
   puts "buffering [$net getName], which drives clock pins without a tree"
-  insert_buffer -net [$net getName] -buffer_cell $cts_leaf_buffer -buffer_name clock_mend -net_name clock_mend
+  insert_buffer -net [$net getName] -buffer_cell $cts_leaf_buffer -buffer_name clock_mend_buffer -net_name clock_mend
 }
 
 set_propagated_clock [all_clocks]
