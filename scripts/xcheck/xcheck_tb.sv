@@ -13,6 +13,8 @@ module xcheck_tb;
   localparam logic [15:0] REG_FRAME_COUNT = 16'h0010;
   localparam logic [15:0] REG_EARLY_COUNT = 16'h0014;
   localparam logic [15:0] WINDOW_COEF = 16'h2000;
+  localparam logic [15:0] WINDOW_CHANNEL = 16'h4000;
+  localparam int CHANNEL_STRIDE = 32;
 
   logic dsp_clk = 1'b0;
   logic hclk = 1'b0;
@@ -111,15 +113,18 @@ module xcheck_tb;
       finding($sformatf("%0.1f ns: hreadyout %b, hresp %b, irq %b", $realtime, hreadyout, hresp, irq));
   end
 
-  // configuration that the specification keeps across both resets, loaded as software would have left it
+  // coefficients survive both resets, so they are loaded as software would have left them
+  logic [255:0] channel_table [256];
+
   task automatic preload(input string case_dir);
     for (int w = 0; w < 256; w++) begin
       dut.u_coef_store.u_bank.u_macro.mem[w] = 'x;
       dut.u_chan_state.u_bank.u_macro.mem[w] = 'x;
+      channel_table[w] = 'x;
     end
     $readmemh({case_dir, "/coef.hex"}, dut.u_coef_store.u_bank.u_macro.mem);
-    $readmemh({case_dir, "/chan.hex"}, dut.u_chan_state.u_bank.u_macro.mem);
-    if ($isunknown(dut.u_coef_store.u_bank.u_macro.mem[0]) || $isunknown(dut.u_chan_state.u_bank.u_macro.mem[255]))
+    $readmemh({case_dir, "/chan.hex"}, channel_table);
+    if ($isunknown(dut.u_coef_store.u_bank.u_macro.mem[0]) || $isunknown(channel_table[255]))
       finding($sformatf("the configuration in %s did not load", case_dir));
 
     // words past the case's coefficients hold zero
@@ -186,6 +191,13 @@ module xcheck_tb;
       finding($sformatf("write of %s ended with hresp %b", name, error));
   endtask
 
+  // lane 7 commits the staged entry
+  task automatic write_channel(input int channel);
+    for (int lane = 0; lane < 8; lane++)
+      host_write(WINDOW_CHANNEL + 16'(channel * 32 + lane * 4), $sformatf("CHANNEL %0d.%0d", channel, lane),
+                 channel_table[channel][32 * lane +: 32]);
+  endtask
+
   // rx samples at the nominal rate, one every two cycles
   logic [31:0] noise = 32'h1d87_2b41;
   bit traffic = 1'b0;
@@ -244,6 +256,11 @@ module xcheck_tb;
     host_read(REG_IRQ_STATUS, "IRQ_STATUS", value);
     host_read(REG_FRAME_COUNT, "FRAME_COUNT", value);
     host_read(WINDOW_COEF + 16'h001c, "COEF 0.7", value);
+
+    // the sweep after both resets disabled every channel, and these writes wait until it ends
+    for (int channel = 0; channel < 256; channel += CHANNEL_STRIDE)
+      write_channel(channel);
+    host_read(WINDOW_CHANNEL + 16'(CHANNEL_STRIDE * 32), $sformatf("CHANNEL %0d.0", CHANNEL_STRIDE), value);
 
     while (dsp_cycle < cycles)
       @(negedge dsp_clk);
