@@ -71,8 +71,7 @@ proc net_driver {net} {
 }
 
 proc net_driver_input {net} {
-  set driver [net_driver $net]
-  foreach iterm [[$driver getInst] getITerms] {
+  foreach iterm [[[net_driver $net] getInst] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       return [$iterm getNet]
     }
@@ -80,11 +79,12 @@ proc net_driver_input {net} {
   return {}
 }
 
-# each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net above the nearest leaf buffer, so
-# that no leaf wire runs from the registers across to a macro and the macro sits at the registers' depth
+# each SRAM gets a leaf buffer of its own beside the nearest register leaf buffer, fed from the same net, so that the
+# macro sits at the registers' depth and the feeding net only gains one pin where it already has one. The leaves are
+# chosen before any buffer is added. Placed beside the macro instead, the feeding nets' long wires spread the output
+# registers' clocks over 83 ps, and fed from the leaf itself the macros' late clocks took 3,000 more hold buffers
 set buffer_master [[ord::get_db] findMaster $cts_leaf_buffer]
-set macro_leaf_nets {}
-set index 0
+set chosen {}
 foreach entry $macro_clocks {
   lassign $entry iterm net
   set pin [$iterm getBBox]
@@ -109,25 +109,25 @@ foreach entry $macro_clocks {
   if {$feed eq {}} {
     fail "the leaf buffer of [$best getName] has no input net"
   }
+  lappend chosen [list $iterm $best $feed $best_distance]
+}
 
-  set macro [$iterm getInst]
-  set macro_box [$macro getBBox]
-  set gap [expr {round(1.0 * $dbu)}]
-  if {abs([$pin xCenter] - [$macro_box xMin]) < abs([$pin xCenter] - [$macro_box xMax])} {
-    set x [expr {[$macro_box xMin] - $gap - [$buffer_master getWidth]}]
-  } else {
-    set x [expr {[$macro_box xMax] + $gap}]
-  }
+set macro_leaf_nets {}
+set index 0
+foreach entry $chosen {
+  lassign $entry iterm best feed distance
+  set leaf_box [[[net_driver $best] getInst] getBBox]
   set buffer [odb::dbInst_create $block $buffer_master clock_macro_buffer_$index]
   set leaf_net [odb::dbNet_create $block clock_macro_$index]
   $leaf_net setSigType CLOCK
-  $buffer setLocation $x [$pin yCenter]
+  $buffer setLocation [$leaf_box xMax] [$leaf_box yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $leaf_net
   $iterm connect $leaf_net
   lappend macro_leaf_nets [$leaf_net getName]
-  puts [format "%-32s on %-20s fed from %-28s" [$macro getName] [$leaf_net getName] [$feed getName]]
+  puts [format "%-32s on %-20s beside %-28s fed from %-28s %6.1f um away" [[$iterm getInst] getName] \
+    [$leaf_net getName] [$best getName] [$feed getName] [expr {double($distance) / $dbu}]]
   incr index
 }
 

@@ -79,9 +79,11 @@ set grid_straps {
 # 5.8% on VSS
 set bump_pitch 40.0
 set bump_offset 20.0
+# M7 has 0.4 ohm a square, so a 0.544 um strap has about 30 ohm over the 40 um between rows of bumps. The deck
+# allows M7 at most 0.64 um wide, so the bundle has more straps rather than wider ones
 set bump_strap_width 0.544
 set bump_strap_pitch 2.0
-set bump_straps_per_column 8
+set bump_straps_per_column 12
 set via_cut_pitch_m6_m7 {0.08 0.08}
 set max_strap_track_share 0.25
 set macro_grid_halo 1.0

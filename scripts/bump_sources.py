@@ -34,7 +34,7 @@ def main():
     parser.add_argument("--pitch", type=float, default=40.0)
     parser.add_argument("--offset", type=float, default=20.0)
     parser.add_argument("--strap-pitch", type=float, default=2.0)
-    parser.add_argument("--straps", type=int, default=8)
+    parser.add_argument("--straps", type=int, default=12)
     parser.add_argument("--margin", type=float, default=5.0)
     args = parser.parse_args()
 
