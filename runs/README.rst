@@ -140,3 +140,47 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      -
      -
      - `Second sign-off run <signoff_2.rst>`_
+   * - route-3
+     - 487b8d1
+     - detailed route, ECO, GDS
+     - +23.8
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 123,830
+     -
+     - `Third routed design <route_3.rst>`_
+   * - signoff-3
+     - f9dcb4d (layout of route-3)
+     - whole run of make signoff, with --record
+     - +37.8
+     - 0
+     - +3.6
+     -
+     - 0 beyond stock
+     -
+     -
+     - `Third sign-off run <signoff_3.rst>`_
+   * - route-4
+     - 2867f99
+     - detailed route, ECO, GDS
+     - +38.4
+     - 0
+     - +15.2 (FF)
+     - 0
+     - 0
+     - 124,211
+     -
+     - `Fourth routed design <route_4.rst>`_
+   * - signoff-4
+     - 2867f99
+     - sign-off of the layout checks of route-4
+     - see record
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Fourth sign-off run <signoff_4.rst>`_
