@@ -175,12 +175,12 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      - `Fourth routed design <route_4.rst>`_
    * - signoff-4
      - 2867f99
-     - sign-off of the layout checks of route-4
-     - see record
+     - partial sign-off of route-4, unfinished
+     - met
+     - 0
+     - met
      -
-     -
-     -
-     -
+     - 0 beyond stock
      -
      -
      - `Fourth sign-off run <signoff_4.rst>`_
