@@ -97,6 +97,12 @@ Known gaps
 
 - The testbench never drives hready low during this slave's address phase, as another slave's wait state would.
 - The FFT adder-tree mutant above needs a long full-scale case that the testbench does not have.
+- The channel that ``sweep_race`` writes at each offset, 12 to 14 channels ahead of the sweep, was chosen from the
+  RTL's sweep timing, because the specification does not give how long a request takes to cross to dsp_clk.
+- In ``power_up`` the checks after the channels are loaded were never seen to fail, because the design before the fix
+  fails the run earlier.
+- The four-state reset check keeps its watchdog margin although the host now writes 64 words, so a slow but working
+  bus could fail it.
 - The gate-level runs of sign-off and the four-state reset check start from random or unknown states. The RTL runs of
   the testbench start from zero, except for the SRAM contents in ``power_up``.
 
