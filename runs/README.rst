@@ -175,7 +175,7 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      - `Fourth routed design <route_4.rst>`_
    * - signoff-4
      - 2867f99
-     - partial sign-off of route-4, unfinished
+     - partial sign-off of route-4, routing unfinished
      - met
      - 0
      - met
