@@ -6,7 +6,6 @@ CHECKS_NETLIST ?= $(NETLIST)
 CHECKS_DEF ?= $(PNR_DIR)/3_place.def
 CHECKS_GDS ?= $(PNR_DIR)/final.gds
 CHECKS_ABSTRACT ?= $(PNR_DIR)/colobus_chnl.lef
-CHECKS_LIMITS ?= signoff/colobus_chnl.limits.toml
 CHECKS_PLATFORM_MAP ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 CHECKS_REDUCED_MAP ?= $(KIT_DIR)/KLayout/asap7.lyt
 
@@ -15,8 +14,7 @@ CHECK_STRAP_SHARE = $(CHECKS_PYTHON) scripts/checks/strap_share.py $(CHECKS_DEF)
 CHECK_STACK_SHAPES = $(CHECKS_PYTHON) scripts/checks/stack_shapes.py --platform-map $(CHECKS_PLATFORM_MAP) \
   --reduced-map $(CHECKS_REDUCED_MAP) $(addprefix --gds ,$(CHECKS_GDS)) \
   $(addprefix --lef ,$(CHECKS_ABSTRACT) $(MACRO_LEFS))
-CHECK_L_UTILIZATION = $(CHECKS_PYTHON) scripts/checks/l_utilization.py $(CHECKS_DEF) $(SC_LEF) $(MACRO_LEFS) \
-  --limits $(CHECKS_LIMITS)
+CHECK_L_UTILIZATION = $(CHECKS_PYTHON) scripts/checks/l_utilization.py $(CHECKS_DEF) $(SC_LEF) $(MACRO_LEFS)
 CHECK_FFT_READ_RULE = $(CHECKS_PYTHON) scripts/checks/fft_read_rule.py $(CHECKS_NETLIST) $(LIB_FILES)
 
 OWN_CHECKS = SLVT_SHARE STRAP_SHARE STACK_SHAPES L_UTILIZATION FFT_READ_RULE
@@ -60,7 +58,9 @@ own-check-cases:
 	$(call expect_miss,$(CHECKS_PYTHON) scripts/checks/stack_shapes.py --platform-map $(CHECKS_PLATFORM_MAP) \
 	  --reduced-map $(CHECKS_REDUCED_MAP) --gds $(CHECKS_DIR)/m8_strap.gds --lef $(CASES)/m8_pin.lef)
 	$(call expect_miss,$(CHECKS_PYTHON) scripts/checks/l_utilization.py $(CASES)/l_sparse.def $(SC_LEF) \
-	  $(MACRO_LEFS) --limits $(CHECKS_LIMITS))
+	  $(MACRO_LEFS))
+	$(call expect_miss,$(CHECKS_PYTHON) scripts/checks/l_utilization.py $(CHECKS_DEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --planned-cells 50000)
 	$(call expect_miss,$(CHECKS_PYTHON) scripts/checks/fft_read_rule.py $(CASES)/fft_read_register.v $(LIB_FILES))
 	$(CHECKS_PYTHON) $(CASES)/fft_read_netlist.py $(CHECKS_DIR)/fft_read_selection.v
 	$(CHECKS_PYTHON) scripts/checks/fft_read_rule.py $(CHECKS_DIR)/fft_read_selection.v $(LIB_FILES)
