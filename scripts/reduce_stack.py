@@ -32,6 +32,9 @@ REDUCED = {
 # set-up of another flow, which names M8 and M9 and is not read here
 SKIPPED = {"openlane"}
 
+# the platform leaves its OVERLAP layer commented out; an abstract needs it to give a rectilinear outline
+OVERLAP_LINES = ["#LAYER OVERLAP", "#  TYPE OVERLAP ;", "#END OVERLAP"]
+
 
 def names_removed_layer(text, ignore_case=False):
     flags = re.IGNORECASE if ignore_case else 0
@@ -188,6 +191,16 @@ def reduce_drc(text):
     return "".join(kept)
 
 
+def keep_overlap_layer(text):
+    lines = text.splitlines(keepends=True)
+    stripped = [line.rstrip() for line in lines]
+    for index in range(len(lines) - 2):
+        if stripped[index:index + 3] == OVERLAP_LINES:
+            lines[index:index + 3] = [line[1:] + "\n" for line in OVERLAP_LINES]
+            return "".join(lines)
+    raise SystemExit("reduce_stack: the technology LEF has no commented OVERLAP layer to keep")
+
+
 def link_tree(platform, out):
     for source in sorted(platform.rglob("*")):
         relative = source.relative_to(platform)
@@ -225,6 +238,10 @@ def main():
     default_platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
     parser.add_argument("--platform", type=Path, default=default_platform)
     parser.add_argument("--out", type=Path, default=Path("build/kit"))
+    parser.add_argument("--overlap-layer", action="store_true",
+                        help="keep the OVERLAP layer, which a block abstract with an L outline needs")
+    parser.add_argument("--reduced-only", action="store_true",
+                        help="write only the rewritten files, without links to the rest of the platform")
     args = parser.parse_args()
 
     platform = args.platform.resolve()
@@ -240,10 +257,13 @@ def main():
     if cell_hits:
         sys.exit("reduce_stack: cell or macro LEFs use removed layers, which this script does not cut:\n"
                  + "\n".join(cell_hits))
-    link_tree(platform, out)
+    if not args.reduced_only:
+        link_tree(platform, out)
 
     # technology LEF
     tech_text, dropped = reduce_lef((platform / TECH_LEF).read_text())
+    if args.overlap_layer:
+        tech_text = keep_overlap_layer(tech_text)
     tech_lef = out / TECH_LEF
     tech_lef.parent.mkdir(parents=True, exist_ok=True)
     tech_lef.write_text(f"# {GENERATED}\n" + tech_text)
