@@ -163,9 +163,12 @@ ci-own:
 	done; exit $$failed
 	$(MAKE) own-check-cases
 
-# hand-off views of the routed block: abstract, constraints and pin order in one session, then a timing model and
-# parasitics for each corner in a session of its own
+# hand-off views of the routed block: abstract and pin order in one session, the constraints of each mode in one
+# session each, then a timing model, parasitics and port timing for each corner in a session of its own. The views
+# target gathers them with the GDS, the netlist and the reduced stack into one folder and checks the stack there.
 VIEW_CORNERS ?= SS TT FF
+VIEW_MODES ?= func shift
+VIEWS_DIR ?= $(BUILD_DIR)/views
 TYPICAL_LIB_FILES ?= $(subst _SS_,_TT_,$(LIB_FILES))
 VIEW_LIB_FILES_SS = $(LIB_FILES)
 VIEW_LIB_FILES_TT = $(TYPICAL_LIB_FILES)
@@ -180,33 +183,56 @@ $(VIEW_SDC): $(FUNC_SDC) | $(PNR_DIR)/logs
 	@if grep -q set_driving_cell $@.new; then echo "set_driving_cell left in $@.new"; exit 1; fi
 	@mv $@.new $@
 
-# $(1) stage, $(2) script, $(3) Liberty files, $(4) constraints, $(5) corner
+# $(1) stage, $(2) script, $(3) Liberty files, $(4) constraints, $(5) corner, $(6) mode
 define view_stage
 $(PNR_DIR)/$(1).sum: FORCE $(PNR_DIR)/7_eco.done $(3) $(4) $(RC_TCL) $(RCX_RULES) | $(PNR_DIR)/logs
-	@sha256sum $(FLOW_COMMON) flow/$(2).tcl $(PNR_DIR)/final.odb $(3) $(4) $(RC_TCL) $(RCX_RULES) > $$@.new
+	@sha256sum $(FLOW_COMMON) flow/$(2).tcl flow/port_timing.tcl $(PNR_DIR)/final.odb $(3) $(4) $(RC_TCL) \
+	  $(RCX_RULES) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(PNR_DIR)/$(1).done: $(PNR_DIR)/$(1).sum
 	$(call tool_required,PNR)
 	@rm -f $$@
-	VIEW_CORNER=$(5) VIEW_LIB_FILES="$(strip $(3))" VIEW_SDC=$(4) $(PNR) -exit flow/$(2).tcl 2>&1 | \
+	VIEW_CORNER=$(5) VIEW_MODE=$(6) VIEW_LIB_FILES="$(strip $(3))" VIEW_SDC=$(4) $(PNR) -exit flow/$(2).tcl 2>&1 | \
 	  tee $(PNR_DIR)/logs/$(1).log
 	@touch $$@
 endef
 
-$(eval $(call view_stage,8_views,8_views,$(LIB_FILES),$(FUNC_SDC),))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stage,8_views_$(corner),8_corner_views,$(VIEW_LIB_FILES_$(corner)),$(VIEW_SDC),$(corner))))
+$(eval $(call view_stage,8_views,8_views,$(LIB_FILES),,,))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_stage,8_sdc_$(mode),8_mode_sdc,$(LIB_FILES),constraints/$(mode).sdc,,$(mode))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stage,8_views_$(corner),8_corner_views,$(VIEW_LIB_FILES_$(corner)),$(VIEW_SDC),$(corner),)))
 
-VIEW_FILES = $(addprefix $(PNR_DIR)/$(DESIGN_TOP),.lef .sdc .pins $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef)) \
-  $(PNR_DIR)/final.v
+VIEW_STAGES = 8_views $(addprefix 8_sdc_,$(VIEW_MODES)) $(addprefix 8_views_,$(VIEW_CORNERS))
+VIEW_FILES = $(addprefix $(DESIGN_TOP),.lef .pins .v .gds $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _$(corner).ports)) README.txt kit_command.txt
+
+# the integrator rebuilds the reduced stack from its own installed platform with the command in kit_command.txt;
+# the OVERLAP layer gives the abstract's L outline, and the layout flow's own kit has no need of it
+VIEW_KIT_COMMAND = $(PYTHON) scripts/reduce_stack.py --platform $(FLOW_HOME)/platforms/asap7 --out $(VIEWS_DIR)/kit \
+  --overlap-layer --reduced-only
 
 .PHONY: views signoff
-views: $(PNR_DIR)/8_views.done $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/8_views_$(corner).done) | $(PNR_DIR)/reports
-	@missing=0; for file in $(VIEW_FILES); do \
+views: $(addprefix $(PNR_DIR)/,$(addsuffix .done,$(VIEW_STAGES))) $(PNR_DIR)/final.gds | $(PNR_DIR)/reports
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	$(VIEW_KIT_COMMAND)
+	$(PYTHON) scripts/check_stack.py $(VIEWS_DIR)/kit
+	{ echo "# written by make views at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes');" \
+	    "run from the repository's root"; \
+	  echo '$(strip $(VIEW_KIT_COMMAND))'; } > $(VIEWS_DIR)/kit_command.txt
+	cp $(addprefix $(PNR_DIR)/$(DESIGN_TOP),.lef .pins $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+	  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _$(corner).ports)) $(VIEWS_DIR)/
+	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/$(DESIGN_TOP).v
+	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	$(PYTHON) scripts/views_readme.py $(VIEWS_DIR) --top $(DESIGN_TOP) --corners $(VIEW_CORNERS) \
+	  --modes $(VIEW_MODES) > $(VIEWS_DIR)/README.txt
+	@missing=0; for file in $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)); do \
 	  if [ -s $$file ]; then ls -l $$file; else echo "missing view: $$file"; missing=1; fi; \
 	done; exit $$missing
-	@cat $(PNR_DIR)/8_views*.runtime | tee $(PNR_DIR)/reports/views_runtimes.rpt
-	@$(MAKE) --no-print-directory check_stack_shapes CHECKS_GDS= CHECKS_ABSTRACT=$(PNR_DIR)/$(DESIGN_TOP).lef
+	@cat $(addprefix $(PNR_DIR)/,$(addsuffix .runtime,$(VIEW_STAGES))) | tee $(PNR_DIR)/reports/views_runtimes.rpt
+	$(CHECKS_PYTHON) scripts/checks/stack_shapes.py --platform-map $(CHECKS_PLATFORM_MAP) \
+	  --reduced-map $(VIEWS_DIR)/kit/KLayout/asap7.lyt --gds $(VIEWS_DIR)/$(DESIGN_TOP).gds \
+	  --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef --lef $(VIEWS_DIR)/kit/asap7_tech_m7.lef
 
 # Sign-off of the whole build: RTL to GDS and the views, then sign-off and the project's own checks. Every check
 # runs, and the target fails unless sign-off passes outright and each own check passes. A build that fails stops
