@@ -234,6 +234,40 @@ views: $(addprefix $(PNR_DIR)/,$(addsuffix .done,$(VIEW_STAGES))) $(PNR_DIR)/fin
 	  --reduced-map $(VIEWS_DIR)/kit/KLayout/asap7.lyt --gds $(VIEWS_DIR)/$(DESIGN_TOP).gds \
 	  --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef --lef $(VIEWS_DIR)/kit/asap7_tech_m7.lef
 
+# integration check: a fresh session of the open tools reads the views folder alone, places the block beside a
+# stand-in of the receive block in its notch, and times the port paths from the models against the block's own
+INTEGRATION_DIR ?= $(BUILD_DIR)/integration
+INTEGRATION_CORNERS ?= SS FF
+# a model may read a port path better than the block by the first figure and worse by the second, in ps
+INTEGRATION_TOLERANCE_PS ?= 10 50
+INTEGRATION_BOX_UM ?= 359.424 224.640
+INTEGRATION_NOTCH_UM ?= 125.712 100.980
+INTEGRATION_THREADS ?= 4
+
+# $(1) views folder, $(2) work folder
+integration_check = VIEWS_DIR=$(1) CHECK_WORK_DIR=$(2) DESIGN_TOP=$(DESIGN_TOP) CHECK_CORNERS="$(INTEGRATION_CORNERS)" \
+  CHECK_TOLERANCE_PS="$(INTEGRATION_TOLERANCE_PS)" CHECK_BOX_UM="$(INTEGRATION_BOX_UM)" \
+  CHECK_NOTCH_UM="$(INTEGRATION_NOTCH_UM)" $(OPENROAD) -no_splash -threads $(INTEGRATION_THREADS) \
+  -exit scripts/integration/check_views.tcl
+
+.PHONY: integration-check integration-check-case
+integration-check:
+	$(call tool_required,OPENROAD)
+	@mkdir -p $(INTEGRATION_DIR)
+	$(call integration_check,$(VIEWS_DIR),$(INTEGRATION_DIR)/views) 2>&1 | tee $(INTEGRATION_DIR)/views.log
+
+# the check on a copy of the views whose abstract closes the notch must report a miss
+NOTCH_CLOSED_DIR = $(INTEGRATION_DIR)/notch_closed
+integration-check-case:
+	$(call tool_required,OPENROAD)
+	rm -rf $(NOTCH_CLOSED_DIR) $(NOTCH_CLOSED_DIR).work
+	mkdir -p $(NOTCH_CLOSED_DIR)
+	@test -s $(VIEWS_DIR)/$(DESIGN_TOP).lef || { echo "no views in $(VIEWS_DIR): run make views"; exit 1; }
+	for file in $(VIEWS_DIR)/*; do ln -s $$(realpath $$file) $(NOTCH_CLOSED_DIR)/; done
+	rm $(NOTCH_CLOSED_DIR)/$(DESIGN_TOP).lef
+	$(PYTHON) tests/cases/integration/close_notch.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(NOTCH_CLOSED_DIR)/$(DESIGN_TOP).lef
+	$(call expect_miss,$(call integration_check,$(NOTCH_CLOSED_DIR),$(NOTCH_CLOSED_DIR).work))
+
 # Sign-off of the whole build: RTL to GDS and the views, then sign-off and the project's own checks. Every check
 # runs, and the target fails unless sign-off passes outright and each own check passes. A build that fails stops
 # the target before the checks, which would otherwise judge an older layout.
