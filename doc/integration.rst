@@ -1,0 +1,258 @@
+Integration
+===========
+
+Colobus-CHNL is handed to payload integration as a hardened block on the seven-layer stack, M1 to M7. The payload
+places sixteen copies, each with a JESD204C receive block in the notch of its L. ``make views`` writes every view
+into ``build/views/``, and ``make integration-check`` reads that folder alone in a fresh OpenROAD session, as a new
+user would. This chapter is a draft. Its figures come from the views run at commit a039873, made on the routed
+database built at commit 7bce4a9 (the layout of run route-4), and will be refreshed from the final sign-off run.
+
+Views
+-----
+
+=============================  ==================================================================================
+File in ``build/views/``       Content
+=============================  ==================================================================================
+``colobus_chnl.lef``           abstract on M1 to M7, outline on layer OVERLAP, pins and supply straps
+``colobus_chnl.gds``           layout merged with the kit's standard cells; the 14 SRAMs stay empty cells, because
+                               the kit has no layout for them
+``colobus_chnl.v``             routed gate netlist
+``colobus_chnl_func.sdc``      constraints of the functional mode, written on this layout
+``colobus_chnl_shift.sdc``     constraints of the scan shift mode, written on this layout
+``colobus_chnl_CORNER.lib``    timing model of the functional mode at SS, TT and FF
+``colobus_chnl_CORNER.spef``   parasitics at SS, TT and FF
+``colobus_chnl_CORNER.ports``  the block's own slack of each port path and its clock references, at each corner
+``colobus_chnl.pins``          pin order
+``kit/``, ``kit_command.txt``  the reduced stack and the command that wrote it
+``README.txt``                 the files, pins on each edge and the clock insertion of each model
+=============================  ==================================================================================
+
+The reduced stack in ``kit/`` is what the stack reduction script writes for the layout flow (technology LEF, RC
+rules, tracks, layer lists and the KLayout layer map), with two options. ``--overlap-layer`` keeps the platform's
+OVERLAP layer, which the installed technology LEF leaves commented out, and ``--reduced-only`` leaves out the links
+to the rest of the platform. The integrator rebuilds it from its own installed platform with the command in
+``kit_command.txt``. Without the OVERLAP layer, OpenROAD drops the abstract's outline with only a warning (ODB-0176)
+and takes the whole bounding box as the block.
+
+``make views`` runs the stack checks on the folder's own files. The views run passed both::
+
+    check_stack: PASS: 9 files under build/views/kit name no layer above M7
+    stack_shapes: PASS no shape on M8, M9, V7 or V8 in 1 GDS (1,146,726 shapes) and 2 LEF
+
+Outline and keep-outs
+---------------------
+
+The abstract's SIZE is the bounding box, and its outline is the union of two rectangles on the OVERLAP layer. The
+notch is the rest of the bounding box.
+
+==============================  ===========================  ===========================
+Shape                           Lower left (um)              Upper right (um)
+==============================  ===========================  ===========================
+Bounding box (SIZE)             0.000, 0.000                 359.424, 224.640
+Outline, body and upper arm     0.000, 0.000                 233.712, 224.640
+Outline, short leg              233.712, 0.000               359.424, 123.660
+Notch, free for the receive     233.712, 123.660             359.424, 224.640
+block (125.712 x 100.980 um)
+==============================  ===========================  ===========================
+
+Every layer from M1 to M7, and the implant, well and base layers, is obstructed over the whole L and nowhere in the
+notch. The receive block can abut the notch's two edges with no halo. The rx_ pins on the notch's vertical edge stand
+back 0.096 um from it, the wide-metal spacing of M4 in whole tracks, so a receive block that abuts the edge reaches
+them with a wire of that length. The block needs no halo of its own on its outer edges. The SRAMs inside keep their
+own halos, and the top sees none of them.
+
+Pin order
+---------
+
+``colobus_chnl.pins`` lists every signal pin in the order met walking the L's edges counter-clockwise from the
+origin, with its layer, centre, direction, clock and interface. Every pin is 0.024 um wide and 0.084 um deep at the
+edge. The right edge, the notch's horizontal edge and the top edge carry no pin.
+
+================  =====  =====  ======================================  =================================
+Edge              Pins   Layer  Ports, in walking order                 Span (um)
+================  =====  =====  ======================================  =================================
+bottom            113    M5     scan_in, scan_en, test_mode, hresetn,   x from 3.852 to 193.788
+                                hsel, htrans, hwrite, hsize, hready,
+                                haddr, hclk, hwdata, hrdata,
+                                hreadyout, hresp, irq, dsp_rst_n,
+                                dsp_clk, scan_out
+notch vertical    25     M4     rx_valid, rx_i, rx_q                    x 233.574, y from 128.556 to 219.756
+left              41     M4     ch_q, ch_i, ch_num, ch_valid, top       x 0.042, y from 135.996 to 4.620
+                                to bottom
+================  =====  =====  ======================================  =================================
+
+Stack
+-----
+
+The top routes on M1 to M7, and the abstract obstructs all seven over the L, so no wire of the top may cross the
+block. The top reaches the pins at the edges and feeds the supply from the bumps above the block. M8, M9, V7 and V8
+appear in no view.
+
+Power
+-----
+
+The block takes its supply from the bumps of a 40 um array over the L, at x = 20 + 40 i and y = 20 + 40 j, with VDD
+where i + j is even and VSS where it is odd. Under each bump column a bundle of twelve M7 straps, 0.544 um wide at a
+2 um pitch, alternates VDD and VSS, and each bump feeds the six straps of its own net. The abstract gives these
+straps as the supply pins, 54 on VDD and 54 on VSS, each running the height of the L under its column.
+
+=====================================  ===================================================================
+Item                                   Value
+=====================================  ===================================================================
+Bumps inside the L                     20 VDD and 19 VSS (generated source points: 119 VDD and 113 VSS,
+                                       on the straps below each bump)
+Straps                                 M7, 0.544 um, 2 um pitch, 12 a column, 9 columns
+Static drop limit of the block         3% of 0.7 V (21 mV) on each rail, measured from the M7 bump points
+Static drop                            VDD 1.91% (13.3 mV), VSS 3.02% (21.2 mV) at FFT bank 5, run
+                                       signoff-4
+Power                                  88.8 mW on the testbench's workload run (all 256 channels enabled),
+                                       run signoff-3
+=====================================  ===================================================================
+
+The limit of 21 mV is the block's own share, from its bump points down to the cells. The drop of the top's bump
+distribution and of the package adds to it, so the payload's own budget must leave room for both. The VSS drop of
+run signoff-4 misses the block's share by 0.2 mV and stands in the list of open items. The SRAMs count in the drop
+at fixed figures of 2, 3 and 5 mW and in the power through their typical-only views, so both figures are estimates
+where the SRAMs take part.
+
+Clocks
+------
+
+dsp_clk runs at 1.0 GHz and hclk at 250 MHz, and the two are asynchronous. The models carry the block's clock tree
+as Liberty clock tree paths, which a timer counts only for a propagated clock, so the top balances its own tree to
+the block's clock pins. The port budgets count from one register's clock pin near the mean arrival of the port
+registers (the reference register, named in ``README.txt``).
+
+Insertion delay from the views run, in ps, at zero input slew:
+
+======  ========  =========  =========  =============  ============  ============
+Corner  Clock     Tree min   Tree max   Reference      Reference     Mean of the
+                                        early          late          registers
+======  ========  =========  =========  =============  ============  ============
+SS      dsp_clk   388.0      627.4      418.4          482.2         456.8
+SS      hclk      273.3      337.9      306.1          346.3         315.0
+TT      dsp_clk   271.9      432.5      287.3          330.8         318.6
+TT      hclk      191.9      236.2      213.7          241.7         220.2
+FF      dsp_clk   205.2      321.8      225.3          258.0         239.7
+FF      hclk      145.1      178.0      160.9          181.8         166.0
+======  ========  =========  =========  =============  ============  ============
+
+The spread between tree min and max includes the SRAM and clock-gate branches. The port skew of dsp_clk, the spread
+of the port registers' arrivals, is 75.8 ps at SS and 50.06 ps at TT (run signoff-4) against a limit of 50 ps, and
+stands in the list of open items. It was not measured at FF in the views run.
+
+Port budgets, in ps, against the reference register's arrival:
+
+===============================================  ========  ===========  ===========
+Ports                                            Clock     Input min,   Output min,
+                                                           max          max
+===============================================  ========  ===========  ===========
+rx_valid, rx_i, rx_q                             dsp_clk   0, 400
+ch_valid, ch_i, ch_q, ch_num                     dsp_clk                0, 500
+hresetn, hsel, haddr, htrans, hwrite, hsize,     hclk      0, 1800
+hwdata, hready
+hreadyout, hresp, hrdata, irq                    hclk                   0, 1600
+scan_en, test_mode, scan_in                      dsp_clk   0, 400
+scan_out                                         none                   at most 1000 from the clock
+                                                                        edge (set_max_delay)
+dsp_rst_n                                        none      at most 1000 to its synchronizers
+                                                           (set_max_delay)
+===============================================  ========  ===========  ===========
+
+In the block's own timing of the views run, the tightest port paths are the setup of ch_num[1] (130.5 ps at SS,
+312.6 at FF) and the hold of haddr[9] (29.3 ps at SS, 11.7 at FF).
+
+Resets
+------
+
+The resets are described in *Interface*, section Resets. For the integrator:
+
+=================  ======================================================================================
+Reset              Effect and timing
+=================  ======================================================================================
+dsp_rst_n alone    Clears the datapath, the frame count and alignment, FRAME_COUNT and EARLY_COUNT, and
+                   sweeps the channel state (phase and history) while keeping the coefficients and each
+                   channel's enable, bin and step. Asynchronous, synchronized by two flip-flops. If it is
+                   first sampled high at dsp_clk edge E1, the first accepted sample is the one at E3.
+hresetn alone      Clears IRQ_ENABLE and IRQ_STATUS. The datapath keeps running. Synchronous to hclk; an
+                   address phase at the first rising hclk edge with hresetn high is served.
+Both together      As dsp_rst_n alone, and the sweep clears every channel entry whole. Power-up must assert
+                   both. They count as together when hresetn is low at an hclk edge at least 4 ns before
+                   dsp_rst_n rises.
+Pulse              At least three hclk periods (12 ns) for either reset.
+First host access  After dsp_rst_n, an address phase at hclk edge H3 or later is served if dsp_rst_n is
+to the dsp side    first sampled high at H1. Accesses to the channel table wait until the sweep ends (about
+                   520 dsp_clk cycles).
+=================  ======================================================================================
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, in eight chains stitched by placement and balanced to within one flip-flop.
+Run signoff-3 shifted 17,873 scan flops in 6,897 cycles, so each chain holds 2,234 or 2,235 flops. scan_en selects
+the scan input of every flop, and test_mode holds every clock gate open. Both are low in the functional mode. In
+shift both are high, and dsp_clk and hclk run at 100 MHz in phase. A lockup latch (DLLx1) sits wherever a chain passes
+from dsp_clk to hclk flip-flops, so the chains pass between the clocks only in that direction. scan_out is bounded
+to 1,000 ps in the functional mode and timed to dsp_clk with a budget of 500 ps in shift.
+
+Timing model
+------------
+
+The models are written at SS, TT and FF, each in a session with that corner alone and from the functional mode's
+constraints without set_driving_cell, so that no arc holds the block's own port driver. The top times its own drivers
+and loads against them.
+
+The models leave out:
+
+- the shift mode, for which only the SDC and the netlist are handed over,
+- the set_max_delay bounds on scan_out and dsp_rst_n, which the writer drops (a warning says the model may be too
+  tight there), so the top must bound these ports itself,
+- the common clock path between a port register and the reference register, whose credit the block's own timing
+  takes and the model cannot,
+- the SRAMs' own corners: their views are typical only, derated by 10% in the block, so every path through an SRAM
+  is an estimate at SS and FF.
+
+The integration check measured how far the models differ from the block's own timing. It compared 640 port checks
+(setup and hold of 160 ports at SS and FF). The largest difference was 40.6 ps, with the model worse than the block on
+the hold of hrdata[10] at SS, and the model was at most 0.1 ps better than the block (setup of hwdata[26] at FF).
+The check allows 10 ps better and 50 ps worse, because a model that reads a path better than the block would hide a
+miss at the top, while one that reads it worse only costs margin. The hclk outputs take most of the difference.
+
+Integration check
+-----------------
+
+``make integration-check`` runs ``scripts/integration/check_views.tcl`` in OpenROAD on ``build/views/`` alone. It
+reads the kit's technology LEF, the abstract and the SS and FF models, writes a test top that takes every port of
+the block to a port of its own, and places the block 10 um inside a die that leaves the notch to a stand-in of the
+receive block (a placement blockage and an obstruction on M1 to M7). It fails when
+
+- SIZE is not the 359.424 x 224.640 um bounding box, or the OVERLAP outline is missing, overlaps itself, leaves the
+  box, covers the notch or differs from the L's area,
+- the abstract names a layer that the M1 to M7 technology has not,
+- a signal pin lies on no edge of the L, or a supply pin lies off the M7 straps,
+- any shape of the placed block overlaps the stand-in,
+- a port path is timed on one side only, or the model's slack differs from the block's beyond the limits above.
+
+Clock ports, and ports under set_max_delay or set_false_path, are not compared. ``make integration-check-case`` runs
+the same check on a copy of the views whose abstract closes the notch, and passes only if the check reports a miss.
+In the views run the check passed on the views and failed on the copy::
+
+    integration_check: PASS 2 outline rectangles, 179 signal pins (left 41 bottom 113 notch_vertical 25), supply
+    straps VDD 54 VSS 54; 640 port checks at SS and FF, largest difference -40.6 ps (hold of hrdata[10] at SS),
+    most optimistic +0.1 ps (setup of hwdata[26] at FF), limits +10 and -50 ps
+
+    outline rectangle (0.000, 0.000, 359.424, 224.640) covers the notch (233.712, 123.660, 359.424, 224.640)
+    integration_check: FAIL 9 findings; 1 outline rectangles, ...
+
+Not run
+-------
+
+- No top was routed, so the check shows that the pins lie on the edges, not that a router reaches them through the
+  abstract's obstructions, which cover the pins' own layers up to the edge.
+- No sign-off ran on the views run. The drop, power, port skew and scan figures above come from runs signoff-3 and
+  signoff-4, on the layouts of commits 487b8d1 and 2867f99.
+- Flat timing of a top with the block's netlist and SPEF was not run, so the models were compared with the block
+  alone, not with a flat top.
+- The receive block's own abstract was not at hand, so the stand-in has the notch's size and no pins.
+- ASAP7 has one set of RC rules, so the three SPEF files hold the same extraction and differ only in the rounding
+  of a few hundred values.
