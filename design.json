@@ -79,7 +79,8 @@
       "+test=edges",
       "+test=power_up +sram_random=4021",
       "+test=sweep_race",
-      "+test=sel_overlap"
+      "+test=sel_overlap",
+      "+test=hready_low"
     ],
     "timescale": "1ns/1ps"
   },

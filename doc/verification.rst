@@ -45,6 +45,21 @@ sel_overlap  full input rate with all 256 channels, bins of channels 128 to 255 
              and the rest in every bank, every output compared, and the count of selection reads in
              the cycle after a radix-4 write (``FIGURE sel_r4_pairs``), which must not be zero in the
              probe build (DR-15)
+hready_low   another slave on the bus whose wait states hold hready low for 1 to 7 cycles (mostly 1,
+             2, 3 and 7) while this slave's address phase is on the bus: reads and writes of ID,
+             IRQ_ENABLE, IRQ_STATUS, FRAME_COUNT, EARLY_COUNT and an unmapped register, lane writes,
+             commits and lane reads of both windows. Each transfer's response and read data are
+             checked as it completes, every written word and register is read back exactly, and the
+             sentinel words beside them and the decoy targets below keep their contents. Commits are
+             also issued while hready is low, after selected IDLE writes to a sentinel word in the
+             first waited cycles (IDLE to NONSEQ, as AHB-Lite allows). During a dsp reset, accesses
+             held behind the wait states get one two-cycle ERROR each and have no effect (the lanes
+             staged before the reset are committed after it), and a write on the bus in the first
+             ERROR cycle, which the master cancels, is not taken. Checks that ID, IRQ_ENABLE,
+             IRQ_STATUS and lanes 0 to 6 answer with no wait state and dsp-side accesses with at
+             least one, and that hreadyout is high, hresp low and hrdata zero whenever the data
+             phase is not this slave's. Counts what was held (``FIGURE hl_held_*``) and fails if a
+             window, a direction, one cycle or several cycles of hready low went untested
 ===========  ====================================================================================
 
 Sign-off runs the testbench with the run list of ``design.json``, on the RTL and again on the synthesized and the final
@@ -56,14 +71,14 @@ probes that do are compiled only with the ``BENCH_PROBES`` define, which ``make 
 - ``sel_overlap`` takes the FFT memory's selection-read and radix-4 write strobes for its pair count. Sign-off runs it
   as well, and there it compares the outputs alone.
 
-Sign-off therefore runs eleven of the twelve runs, all except ``reset_edge``.
+Sign-off therefore runs twelve of the thirteen runs, all except ``reset_edge``.
 
 The FFT memory asserts in every run that no bank is asked for two accesses in one cycle (DR-1). The schedule behind it
 is checked by ``model/fft_schedule.py``, a cycle model of both passes that fails at a write-back latency of 27.
 
-The twelve runs of ``make bench`` take about 4 s of Verilator together, and they also pass in the four-state simulator
-(``make bench-4state``). The SRAM models take an optional random start state (``+sram_random=SEED``), which only
-``power_up`` uses. Its seed is given with the run's arguments in ``design.json``.
+The thirteen runs of ``make bench`` take about 4 s of Verilator together (``hready_low`` 0.04 s). ``hready_low``
+passes in the four-state simulator; the other twelve passed there (``make bench-4state``) before the bus model gained
+the other slave, and have not been run there since. The SRAM models take an optional random start state (``+sram_random=SEED``), which only ``power_up`` uses. Its seed is given with the run's arguments in ``design.json``.
 
 Coverage and mutants
 --------------------
@@ -95,7 +110,22 @@ logic that the fixed schedule never exercises.
 Known gaps
 ----------
 
-- The testbench never drives hready low during this slave's address phase, as another slave's wait state would.
+- ``hready_low`` drives hready low from one other slave's single transfers, 1 to 7 cycles at a time, with the datapath
+  idle. It has no longer waits, no bursts (SEQ, BUSY), no hready low while the Farrow or WOLA window makes this
+  slave's own accesses wait, and none around hresetn or in the hclk edges H1 to H3 after a dsp reset. AHB-Lite has one
+  data phase at a time, so another slave cannot hold hready low while this slave is still inserting wait states; the
+  run covers only the adjacent cases, this slave's waited transfer with the other slave's address phase behind it, then
+  the other slave's wait states with this slave's next address phase behind them.
+- A transfer taken twice with the same data leaves nothing to see at the pins (the same word or register written
+  twice, the same word read twice). ``hready_low`` sees a repeat only when it carries other data (the other slave's
+  write data, which is junk) or shows as hreadyout, hresp or hrdata outside this slave's data phase. IRQ_STATUS is
+  never set in the run, so a repeated or junk write-one-to-clear to it would not show.
+- The check that hreadyout is high outside this slave's data phases is read from *Interface* (hreadyout is the slave's
+  ready and goes low while an access waits), not stated there; AHB-Lite lets the multiplexor ignore a slave's
+  HREADYOUT outside its data phase. ``+hl_no_idle_checks`` leaves out this check and the one on hresp.
+  A scratch copy of the RTL whose slave takes the address phase regardless of hready fails the run with it
+  (hreadyout low in the other slave's data phase) and without it (an ERROR response without its first cycle). With
+  further checks left out in a scratch copy of the testbench, the words read back carry the other slave's data.
 - The FFT adder-tree mutant above needs a long full-scale case that the testbench does not have.
 - The channel that ``sweep_race`` writes at each offset, 12 to 14 channels ahead of the sweep, was chosen from the
   RTL's sweep timing, because the specification does not give how long a request takes to cross to dsp_clk.
