@@ -45,24 +45,44 @@ module fft_lane (
 
   wire [18:0] point_i = {point[17], point[17:0]};
   wire [18:0] point_q = {point[35], point[35:18]};
-  wire [18:0] raw_i = collect_sum_i[collect_slot];
-  wire [18:0] raw_q = collect_sum_q[collect_slot];
+  reg  [18:0] raw_i;
+  reg  [18:0] raw_q;
+
+  // slot 7 never collects (it comes with collect_v0 alone), so it reads slot 6 and no read passes the end of the
+  // seven slots
+  always @* begin
+    case (collect_slot)
+      3'd0:    begin raw_i = collect_sum_i[0]; raw_q = collect_sum_q[0]; end
+      3'd1:    begin raw_i = collect_sum_i[1]; raw_q = collect_sum_q[1]; end
+      3'd2:    begin raw_i = collect_sum_i[2]; raw_q = collect_sum_q[2]; end
+      3'd3:    begin raw_i = collect_sum_i[3]; raw_q = collect_sum_q[3]; end
+      3'd4:    begin raw_i = collect_sum_i[4]; raw_q = collect_sum_q[4]; end
+      3'd5:    begin raw_i = collect_sum_i[5]; raw_q = collect_sum_q[5]; end
+      default: begin raw_i = collect_sum_i[6]; raw_q = collect_sum_q[6]; end
+    endcase
+  end
 
   // collect: v0, then the first half raw, then pair sums and differences
   // the q difference is taken the other way round, so that the i multiplier of the B cycle sees -d_q and
   // shares its constants with the q multiplier
+  // each slot is written by its own number, so a slot number past the end writes nothing
+  integer c;
   always @(posedge clk) begin
     if (collect_v0)
       v0_collect <= point;
-    if (collect_raw) begin
-      collect_sum_i[collect_slot] <= point_i;
-      collect_sum_q[collect_slot] <= point_q;
-    end
-    if (collect_pair) begin
-      collect_sum_i[collect_slot] <= raw_i + point_i;
-      collect_sum_q[collect_slot] <= raw_q + point_q;
-      collect_diff_i[collect_slot] <= raw_i - point_i;
-      collect_diff_q[collect_slot] <= point_q - raw_q;
+    for (c = 0; c < 7; c = c + 1) begin
+      if (collect_slot == c) begin
+        if (collect_raw) begin
+          collect_sum_i[c] <= point_i;
+          collect_sum_q[c] <= point_q;
+        end
+        if (collect_pair) begin
+          collect_sum_i[c] <= raw_i + point_i;
+          collect_sum_q[c] <= raw_q + point_q;
+          collect_diff_i[c] <= raw_i - point_i;
+          collect_diff_q[c] <= point_q - raw_q;
+        end
+      end
     end
   end
 
@@ -152,17 +172,34 @@ module fft_lane (
       diff_point <= {diff_q, diff_i};
   end
 
-  // reorder into the write order
+  // reorder into the write order; each entry is written by its own number, so a number past the end writes
+  // nothing
+  integer n;
   always @(posedge clk) begin
-    if (store_sum)
-      entry[store_sum_entry] <= sum_point;
-    if (store_diff)
-      entry[store_diff_entry] <= diff_point;
+    for (n = 0; n < 5; n = n + 1) begin
+      if (store_sum && store_sum_entry == n)
+        entry[n] <= sum_point;
+      if (store_diff && store_diff_entry == n)
+        entry[n] <= diff_point;
+    end
+  end
+
+  // the schedule reads entries 0 to 4 alone; numbers 5 to 7 read entry 4, so no read passes the end
+  reg [35:0] out_point;
+
+  always @* begin
+    case (out_entry)
+      3'd0:    out_point = entry[0];
+      3'd1:    out_point = entry[1];
+      3'd2:    out_point = entry[2];
+      3'd3:    out_point = entry[3];
+      default: out_point = entry[4];
+    endcase
   end
 
   always @(posedge clk) begin
     if (out_source == SOURCE_ENTRY)
-      result <= entry[out_entry];
+      result <= out_point;
     else if (out_source == SOURCE_SUM)
       result <= sum_point;
     else
