@@ -65,7 +65,9 @@ module wola #(
 
   wire [1:0]      item_first = item_bank - {item_half, 1'b0};
   wire [7*TAPS-1:0] tap_select;
-  wire [120*TAPS-1:0] chain_sum;
+  // the sums that each tap passes to the next, and the last tap's sums, of which the fold reads bits 29 to 11
+  wire [120*TAPS-121:0] chain_sum;
+  wire [75:0]           fold_sum;
 
   wire tick_lead = busy & (tick == 9'd1);
   wire tick_item = busy & (tick == 9'd3);
@@ -291,6 +293,14 @@ module wola #(
 
       wire [119:0] sum_in;
 
+      // the last tap computes only the sum bits that the fold reads
+      localparam integer LOW = (t == TAPS - 1) ? 11 : 0;
+
+      wire [29:LOW] sum_first_i;
+      wire [29:LOW] sum_first_q;
+      wire [29:LOW] sum_second_i;
+      wire [29:LOW] sum_second_q;
+
       if (t > 0) begin : g_select
         assign tap_select[7*t+6:7*t] = select_pipe[t-1];
       end
@@ -299,6 +309,12 @@ module wola #(
         assign sum_in = {4{30'd1024}};
       end else begin : g_chain
         assign sum_in = chain_sum[120*t-1:120*(t-1)];
+      end
+
+      if (t < TAPS - 1) begin : g_pass
+        assign chain_sum[120*t+119:120*t] = {sum_second_q, sum_second_i, sum_first_q, sum_first_i};
+      end else begin : g_fold
+        assign fold_sum = {sum_second_q, sum_second_i, sum_first_q, sum_first_i};
       end
 
       // operands: quarters 0 and 1 in the first cycle of a group, 2 and 3 in the second
@@ -318,46 +334,54 @@ module wola #(
           coef_delay[d] <= coef_delay[d-1];
       end
 
-      wola_mac u_first_i (
+      wola_mac #(
+        .LOW     (LOW)
+      ) u_first_i (
         .clk     (clk),
         .sample  (operand[11:0]),
         .coef    (coef_delay[t][15:0]),
         .sum_in  (sum_in[29:0]),
-        .sum_out (chain_sum[120*t+29:120*t])
+        .sum_out (sum_first_i)
       );
 
-      wola_mac u_first_q (
+      wola_mac #(
+        .LOW     (LOW)
+      ) u_first_q (
         .clk     (clk),
         .sample  (operand[23:12]),
         .coef    (coef_delay[t][15:0]),
         .sum_in  (sum_in[59:30]),
-        .sum_out (chain_sum[120*t+59:120*t+30])
+        .sum_out (sum_first_q)
       );
 
-      wola_mac u_second_i (
+      wola_mac #(
+        .LOW     (LOW)
+      ) u_second_i (
         .clk     (clk),
         .sample  (operand[35:24]),
         .coef    (coef_delay[t][31:16]),
         .sum_in  (sum_in[89:60]),
-        .sum_out (chain_sum[120*t+89:120*t+60])
+        .sum_out (sum_second_i)
       );
 
-      wola_mac u_second_q (
+      wola_mac #(
+        .LOW     (LOW)
+      ) u_second_q (
         .clk     (clk),
         .sample  (operand[47:36]),
         .coef    (coef_delay[t][31:16]),
         .sum_in  (sum_in[119:90]),
-        .sum_out (chain_sum[120*t+119:120*t+90])
+        .sum_out (sum_second_q)
       );
     end
   endgenerate
 
   // fold outputs, rounded by the constant that tap 0 adds
   always @(posedge clk) begin
-    fold_data[17:0] <= saturate(chain_sum[120*TAPS-91:120*TAPS-109]);
-    fold_data[35:18] <= saturate(chain_sum[120*TAPS-61:120*TAPS-79]);
-    fold_data[53:36] <= saturate(chain_sum[120*TAPS-31:120*TAPS-49]);
-    fold_data[71:54] <= saturate(chain_sum[120*TAPS-1:120*TAPS-19]);
+    fold_data[17:0] <= saturate(fold_sum[18:0]);
+    fold_data[35:18] <= saturate(fold_sum[37:19]);
+    fold_data[53:36] <= saturate(fold_sum[56:38]);
+    fold_data[71:54] <= saturate(fold_sum[75:57]);
   end
 
   assign fold_valid = valid_pipe[TAPS+2];
