@@ -16,6 +16,7 @@
     "rtl/fft_address.v",
     "rtl/fft_coeff.v",
     "rtl/fft_csa.v",
+    "rtl/fft_prefix_add.v",
     "rtl/fft_mac.v",
     "rtl/fft_reduce.v",
     "rtl/fft_butterfly.v",

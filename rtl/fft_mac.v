@@ -100,33 +100,17 @@ module fft_mac (
 
   // the final add is written out as a prefix network, because synthesis thins a plain sum down to the
   // cycle and the placed wires then take the margin
-  always @(posedge clk) begin
-    total <= prefix_sum(last[35:0], last[71:36], 1'b0);
-  end
+  wire [35:0] sum;
 
-  // sklansky carries: at each level the upper half of every block takes the carry out of its lower half
-  function [35:0] prefix_sum;
-    input [35:0] left;
-    input [35:0] right;
-    input        carry_in;
-    reg   [35:0] g;
-    reg   [35:0] p;
-    integer      level;
-    integer      column;
-    begin
-      g = left & right;
-      p = left ^ right;
-      g[0] = g[0] | (p[0] & carry_in);
-      for (level = 0; level < 6; level = level + 1) begin
-        for (column = 0; column < 36; column = column + 1) begin
-          if ((column >> level) % 2 == 1) begin
-            g[column] = g[column] | (p[column] & g[((column >> level) << level) - 1]);
-            p[column] = p[column] & p[((column >> level) << level) - 1];
-          end
-        end
-      end
-      prefix_sum = left ^ right ^ {g[34:0], carry_in};
-    end
-  endfunction
+  fft_prefix_add u_final (
+    .left     (last[35:0]),
+    .right    (last[71:36]),
+    .carry_in (1'b0),
+    .sum      (sum)
+  );
+
+  always @(posedge clk) begin
+    total <= sum;
+  end
 
 endmodule
