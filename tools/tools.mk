@@ -87,12 +87,17 @@ tools-force:
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 
 # keys that let something off, each named in the pass line:
-# mode replace frees the registers, because synthesis drops register bits that nothing reads (the low 11 bits of
-# the last WOLA tap's sums), so they cannot pair one to one. No reset is named, so every power-up of the netlist
-# has to act as one of the RTL, a stronger claim than a proof from reset.
-# golden_x dont_care is needed because the reference holds x where the RTL reads past the end of the FFT lanes'
-# 7-entry and 6-entry arrays and in the default arms of full case statements (the x lines of ref.findings). Any
-# value the netlist holds there is correct.
+# mode replace frees the registers. The RTL no longer holds register bits that nothing reads (the last WOLA tap
+# keeps only the sum bits that the fold reads), and the netlist has the RTL's 17,873 flip-flops, but mode strict,
+# which pairs them one to one, ended INCONCLUSIVE (unmatched-registers, naming no register) after 4 minutes on the
+# synthesized netlist, so the job keeps replace. No reset is named, so every power-up of the netlist has to act as
+# one of the RTL, a stronger claim than a proof from reset.
+# golden_x is left at free, so the netlist has to agree whatever an x of the reference holds. The RTL reads no array
+# past its end. The one x line left in ref.findings, x Const, is the unselected default input of the multiplexers
+# that the reference writes for an if/else-if chain or case whose register holds when no arm applies (head_valid,
+# tail_valid, head_word and head_data in delay_line, running and radix13 in fft_engine, hreadyout, request, ack and
+# holding in ahb_slave): the register keeps its own value whenever that input would be chosen, so the x reaches
+# nothing.
 # control_rule off is needed with two asynchronous clocks. Glitches on clocks and resets go unchecked.
 # constants scan_en 0 restricts the proof to the functional mode, so the scan path is not compared.
 # coarse_cells true reads the word-level reference. It only lets off the form of the golden's controls, which
@@ -114,7 +119,6 @@ eqcheck: $(EQCHECK_NETLIST)
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(call tools_quoted_list,$(SYNTH_LIBS))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(call tools_quoted_list,$(EQCHECK_CLOCKS))]"; \
 	  echo "control_rule: off"; \
