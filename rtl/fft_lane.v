@@ -52,13 +52,34 @@ module fft_lane (
   // seven slots
   always @* begin
     case (collect_slot)
-      3'd0:    begin raw_i = collect_sum_i[0]; raw_q = collect_sum_q[0]; end
-      3'd1:    begin raw_i = collect_sum_i[1]; raw_q = collect_sum_q[1]; end
-      3'd2:    begin raw_i = collect_sum_i[2]; raw_q = collect_sum_q[2]; end
-      3'd3:    begin raw_i = collect_sum_i[3]; raw_q = collect_sum_q[3]; end
-      3'd4:    begin raw_i = collect_sum_i[4]; raw_q = collect_sum_q[4]; end
-      3'd5:    begin raw_i = collect_sum_i[5]; raw_q = collect_sum_q[5]; end
-      default: begin raw_i = collect_sum_i[6]; raw_q = collect_sum_q[6]; end
+      3'd0: begin
+        raw_i = collect_sum_i[0];
+        raw_q = collect_sum_q[0];
+      end
+      3'd1: begin
+        raw_i = collect_sum_i[1];
+        raw_q = collect_sum_q[1];
+      end
+      3'd2: begin
+        raw_i = collect_sum_i[2];
+        raw_q = collect_sum_q[2];
+      end
+      3'd3: begin
+        raw_i = collect_sum_i[3];
+        raw_q = collect_sum_q[3];
+      end
+      3'd4: begin
+        raw_i = collect_sum_i[4];
+        raw_q = collect_sum_q[4];
+      end
+      3'd5: begin
+        raw_i = collect_sum_i[5];
+        raw_q = collect_sum_q[5];
+      end
+      default: begin
+        raw_i = collect_sum_i[6];
+        raw_q = collect_sum_q[6];
+      end
     endcase
   end
 
