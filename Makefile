@@ -131,37 +131,109 @@ check_floorplan: $(PNR_DIR)/3_4_detail_place.done
 clean_pnr:
 	rm -rf $(PNR_DIR)
 
-# continuous integration: the function, the flow through placement with its checks, equivalence of the placed
-# netlist, sign-off's early checks on the placed layout, and the own checks that apply before routing
+# continuous integration: the function checks run beside synthesis and the flow through detailed placement, and
+# the placed design's checks then run side by side. Each stage has its own log and result in $(CI_DIR), a stage
+# whose input failed is not run, and make ci fails if any stage failed.
 SIGNOFF_CONFIG ?= signoff/colobus_chnl.toml
-SIGNOFF_CORES ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_DIR = $(BUILD_DIR)/ci
+CI_STAGE = bash .ci/stage $(CI_DIR)
+CI_LOG_LINES ?= 15
+CI_FAIL_LOG_LINES ?= 60
 
-.PHONY: ci ci-function ci-flow ci-early ci-own
-ci: ci-function ci-flow ci-early ci-own
+# Cores, against the 15 of the CI machine: the function sign-off takes 6 and the model check and the bench build 4
+# before it, synthesis and placement 8, place timing 4 and the early sign-off 4 after it, equivalence 4, and the
+# lane of the open tools and the own checks 1. The flow's threads are pinned in flow/settings.tcl, and those of
+# synthesis and equivalence in tools/tools.mk.
+CI_FUNCTION_CORES ?= 6
+CI_EARLY_CORES ?= 4
+CI_LANES = ci-function ci-cases ci-timing ci-equivalence ci-layout
 
+CI_STAGES = model-check bench signoff-function stack own-check-cases synthesis placement place-timing \
+  signoff-early equivalence check-floorplan place-image own-checks
+
+# The stages after placement must not remake the flow's stages, whose checksum files two makes would then write
+# at once, so they take the placed design as it stands.
+CI_PLACED = -o $(PNR_DIR)/3_4_detail_place.done
+
+# Make runs a line that names $(MAKE) even under -n, and a lane would then start sign-off. Named through this
+# variable, the stages are only printed by make -n. Each stage's make runs its own steps one at a time.
+CI_MAKE = $(MAKE) --no-print-directory -j 1
+
+.PHONY: ci ci-stages ci-report $(CI_LANES) ci-own-checks
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) $(CI_LANES); status=$$?; \
+	  $(MAKE) --no-print-directory ci-report; exit $$status
+
+ci-stages:
+	@echo $(CI_STAGES)
+
+# function
 ci-function:
-	$(MAKE) model-check
-	$(MAKE) bench
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-function
+	@failed=0; \
+	$(CI_STAGE) model-check $(CI_MAKE) model-check || failed=1; \
+	$(CI_STAGE) bench $(CI_MAKE) bench || failed=1; \
+	$(CI_STAGE) signoff-function signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) \
+	  --out $(BUILD_DIR)/signoff/ci-function || failed=1; \
+	exit $$failed
 
-ci-flow:
-	$(MAKE) place_timing check_floorplan place_image
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(PNR_DIR)/3_place.v
+# reduced stack, and the own checks on their bad inputs
+$(CI_DIR)/stack.pass:
+	@$(CI_STAGE) stack $(CI_MAKE) stack
 
-ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(BUILD_DIR)/signoff/ci-early
+ci-cases: $(CI_DIR)/stack.pass
+	@$(CI_STAGE) own-check-cases $(CI_MAKE) own-check-cases
+
+# synthesis and placement
+$(CI_DIR)/synthesis.pass: $(CI_DIR)/stack.pass
+	@$(CI_STAGE) synthesis $(CI_MAKE) synth
+
+$(CI_DIR)/placement.pass: $(CI_DIR)/synthesis.pass
+	@$(CI_STAGE) placement $(CI_MAKE) place
+
+# checks of the placed design
+ci-timing: $(CI_DIR)/placement.pass
+	@failed=0; \
+	$(CI_STAGE) place-timing $(CI_MAKE) place_timing $(CI_PLACED) || failed=1; \
+	$(CI_STAGE) signoff-early signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(CI_EARLY_CORES) \
+	  --early $(PNR_DIR)/3_place.def --out $(BUILD_DIR)/signoff/ci-early || failed=1; \
+	exit $$failed
+
+ci-equivalence: $(CI_DIR)/placement.pass
+	@$(CI_STAGE) equivalence $(CI_MAKE) eqcheck EQCHECK_NETLIST=$(PNR_DIR)/3_place.v
+
+ci-layout: $(CI_DIR)/placement.pass
+	@failed=0; \
+	$(CI_STAGE) check-floorplan $(CI_MAKE) check_floorplan $(CI_PLACED) || failed=1; \
+	$(CI_STAGE) place-image $(CI_MAKE) place_image $(CI_PLACED) || failed=1; \
+	$(CI_STAGE) own-checks $(CI_MAKE) ci-own-checks || failed=1; \
+	exit $$failed
 
 # an own check that misses fails CI unless signoff/pending lists it under its own name
 CI_OWN_CHECKS ?= slvt_share strap_share l_utilization fft_read_rule
-ci-own:
+ci-own-checks:
 	@failed=0; for check in $(CI_OWN_CHECKS); do \
 	  if ! $(MAKE) --no-print-directory check_$$check CHECKS_NETLIST=$(PNR_DIR)/3_place.v; then \
 	    if grep -q "^$$check " signoff/pending 2>/dev/null; then echo "$$check: listed in signoff/pending"; \
 	    else failed=1; fi; \
 	  fi; \
 	done; exit $$failed
-	$(MAKE) own-check-cases
+
+# each stage's log, tailed, and a line a stage; a failed stage shows more of its log
+ci-report:
+	@for stage in $(CI_STAGES); do \
+	  echo "== $$stage"; \
+	  if [ ! -f $(CI_DIR)/$$stage.log ]; then echo "not run"; \
+	  elif [ -f $(CI_DIR)/$$stage.pass ]; then tail -n $(CI_LOG_LINES) $(CI_DIR)/$$stage.log; \
+	  else tail -n $(CI_FAIL_LOG_LINES) $(CI_DIR)/$$stage.log; fi; \
+	done; \
+	echo "== stages"; \
+	for stage in $(CI_STAGES); do \
+	  if [ -f $(CI_DIR)/$$stage.result ]; then read verdict seconds status < $(CI_DIR)/$$stage.result; \
+	    printf '%-18s %-8s %5s s\n' $$stage $$verdict $$seconds; \
+	  else printf '%-18s %s\n' $$stage "not run"; fi; \
+	done
 
 # hand-off views of the routed block: abstract, constraints and pin order in one session, then a timing model and
 # parasitics for each corner in a session of its own
