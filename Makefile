@@ -141,10 +141,11 @@ CI_STAGE = bash .ci/stage $(CI_DIR)
 CI_LOG_LINES ?= 15
 CI_FAIL_LOG_LINES ?= 60
 
-# Cores, against the 15 of the CI machine: the function sign-off takes 6 and the model check and the bench build 4
-# before it, synthesis and placement 8, place timing 4 and the early sign-off 4 after it, equivalence 4, and the
-# lane of the open tools and the own checks 1. The flow's threads are pinned in flow/settings.tcl, and those of
-# synthesis and equivalence in tools/tools.mk.
+# Cores, against the 15 of the CI machine: the function sign-off takes 6, and the model check and the bench build 4
+# before it. Synthesis and placement take 8, with 1 for the own checks' bad inputs beside them. Once the design is
+# placed, place timing and then the early sign-off take 4, equivalence 4, and the lane of the open tools and the own
+# checks 1. The flow's threads are pinned in flow/settings.tcl, and those of synthesis and equivalence in
+# tools/tools.mk.
 CI_FUNCTION_CORES ?= 6
 CI_EARLY_CORES ?= 4
 CI_LANES = ci-function ci-cases ci-timing ci-equivalence ci-layout
