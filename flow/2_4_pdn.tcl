@@ -36,6 +36,14 @@ for {set strap 0} {$strap < $bump_straps_per_column} {incr strap} {
   add_pdn_stripe -grid core -layer M7 -width $bump_strap_width -pitch $bump_pitch -offset $offset -nets $net \
     -extend_to_boundary
 }
+# The FFT banks at the short leg's right edge lie 40 um of strap from the nearest VSS bump, while a VDD bump sits at
+# each of them, and they dropped 3% on VSS against 1.9% on VDD. Extra VSS straps between the last bundle and the edge
+# share that current, and join the fed straps through M6.
+for {set strap 0} {$strap < $edge_ground_straps} {incr strap} {
+  set offset [expr {$width - $edge_strap_margin - $strap * $bump_strap_pitch - $bump_strap_width}]
+  add_pdn_stripe -grid core -layer M7 -width $bump_strap_width -pitch $bump_pitch -offset $offset -nets $ground \
+    -number_of_straps 1 -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -47,6 +55,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_cut_pitch_m6_m7
 # macros stand upright, so core M5 straps cross their M4 supply pins
 define_pdn_grid -name macro_upright -voltage_domains CORE -macro -default -orient {R0 MY MX R180} -halo $macro_grid_halo
 add_pdn_connect -grid macro_upright -layers {M4 M5}
+
+# The FFT banks stand in the short leg, 40 um of strap from their nearest VSS bumps, and with the core's M5 straps
+# alone one or two straps of each net crossed a bank's thin M4 supply stripes. Straps of their own at a finer pitch
+# take the bank's current up to M6 over its whole width.
+define_pdn_grid -name fft_bank -voltage_domains CORE -macro -cells $fft_bank_master -orient {R0 MY MX R180} \
+  -halo $macro_grid_halo
+lassign $fft_bank_straps strap_layer strap_width strap_spacing strap_pitch strap_offset
+add_pdn_stripe -grid fft_bank -layer $strap_layer -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $strap_offset
+add_pdn_connect -grid fft_bank -layers {M4 M5}
+add_pdn_connect -grid fft_bank -layers {M5 M6}
 
 pdngen
 

@@ -85,8 +85,13 @@ set bump_strap_width 0.544
 set bump_strap_pitch 2.0
 set bump_straps_per_column 12
 set via_cut_pitch_m6_m7 {0.08 0.08}
+# extra VSS straps along the short leg's right edge, and the room left to the edge
+set edge_ground_straps 3
+set edge_strap_margin 1.5
 set max_strap_track_share 0.25
 set macro_grid_halo 1.0
+# layer width spacing pitch offset of the FFT banks' own straps, clear of the pin edge at either orientation
+set fft_bank_straps {M5 0.120 1.230 2.700 1.350}
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
