@@ -143,6 +143,30 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend chains $members
 }
 
+# Sign-off counts a chain's first flop among the scan_in port's registers, whose clocks must stay within the port
+# skew, and a flop behind a clock gate can't join the port registers' own clock groups. Each chain therefore starts
+# at its first flop on an ungated clock.
+set ungated_chains {}
+foreach members $chains {
+  set head -1
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    set inst [lindex $members $index]
+    set net [[$inst findITerm CLK] getNet]
+    if {[llength [$net getBTerms]] > 0 && ![dict exists $first_stages $inst]} {
+      set head $index
+      break
+    }
+  }
+  if {$head < 0} {
+    fail "a chain of [llength $members] flops has none on an ungated clock"
+  }
+  if {$head > 0} {
+    set members [linsert [lreplace $members $head $head] 0 [lindex $members $head]]
+  }
+  lappend ungated_chains $members
+}
+set chains $ungated_chains
+
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]

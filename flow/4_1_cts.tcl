@@ -24,6 +24,54 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_clocks] macro clock pins taken off their nets"
 
+# The port registers of dsp_clk lie at the die's two ends, the rx_ capture registers by the notch and the ch_
+# output registers on the left edge, and the tree reached them over 76 ps. The chains' first flops count among them
+# too. They come off before the tree, and go back on after it in groups of their own.
+source [file join $flow_dir port_registers.tcl]
+set root_net [[$block findBTerm dsp_clk] getNet]
+set port_chunks {}
+set taken {}
+foreach group $port_groups {
+  lassign $group name clock direction patterns
+  if {![dict exists $port_branch_groups $name]} {
+    continue
+  }
+  set sinks {}
+  foreach pin [port_registers $direction $patterns] {
+    if {[dict exists $taken $pin]} {
+      continue
+    }
+    dict set taken $pin 1
+    set iterm [$block findITerm $pin]
+    if {[$iterm getNet] ne $root_net} {
+      fail "$pin is not on [$root_net getName] but on [[$iterm getNet] getName]"
+    }
+    lappend sinks $iterm
+  }
+  # chunks along the edge, each at most port_branch_span long and of the group's size
+  set sinks [lsort -command {apply {{a b} {expr {[[[$a getInst] getBBox] yMin] - [[[$b getInst] getBBox] yMin]}}}} $sinks]
+  set span [expr {round($port_branch_span * $dbu)}]
+  set chunks {}
+  set members {}
+  foreach sink $sinks {
+    set y [[[$sink getInst] getBBox] yMin]
+    if {[llength $members] > 0 && ([llength $members] >= [dict get $port_branch_groups $name] || $y - $first > $span)} {
+      lappend chunks $members
+      set members {}
+    }
+    if {[llength $members] == 0} {
+      set first $y
+    }
+    lappend members $sink
+    $sink disconnect
+  }
+  lappend chunks $members
+  foreach members $chunks {
+    lappend port_chunks [list clock_port_${name}_[lsearch -exact $chunks $members] $members $root_net]
+  }
+}
+puts "[llength $port_chunks] groups of port registers taken off [$root_net getName]"
+
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 
@@ -79,15 +127,36 @@ proc net_driver_input {net} {
   return {}
 }
 
-# each SRAM gets a leaf buffer of its own beside the nearest register leaf buffer, fed from the same net, so that the
-# macro sits at the registers' depth and the feeding net only gains one pin where it already has one. The leaves are
-# chosen before any buffer is added. Placed beside the macro instead, the feeding nets' long wires spread the output
-# registers' clocks over 83 ps, and fed from the leaf itself the macros' late clocks took 3,000 more hold buffers
-set buffer_master [[ord::get_db] findMaster $cts_leaf_buffer]
-set chosen {}
-foreach entry $macro_clocks {
-  lassign $entry iterm net
-  set pin [$iterm getBBox]
+proc late_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# the nets from a leaf up to the net that the tree grew from, each with the tree buffer whose input lies on it
+# nearest the leaf (the leaf's own driver for the leaf net)
+proc tree_path {leaf top} {
+  set inst [[net_driver $leaf] getInst]
+  set path [list [list $leaf $inst]]
+  set net $leaf
+  while {$net ne $top} {
+    set driver [net_driver $net]
+    if {$driver eq {} || ![is_tree_buffer [$driver getInst]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set net [net_driver_input $net]
+    lappend path [list $net $inst]
+  }
+  return $path
+}
+
+# late arrival at the slow corner where a feed on a path's net would start
+proc feed_arrival {path level} {
+  lassign [lindex $path $level] net inst
+  set pin [expr {$level == 0 ? "Y" : "A"}]
+  return [late_arrival [$inst getName]/$pin]
+}
+
+proc nearest_leaf {net x y} {
   set best {}
   set best_distance 0
   foreach leaf [tree_leaves $net] {
@@ -96,41 +165,132 @@ foreach entry $macro_clocks {
       continue
     }
     set box [[$driver getInst] getBBox]
-    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+    set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
     if {$best eq {} || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  if {$best eq {}} {
-    fail "no tree below [$net getName] for [[$iterm getInst] getName]"
-  }
-  set feed [net_driver_input $best]
-  if {$feed eq {}} {
-    fail "the leaf buffer of [$best getName] has no input net"
-  }
-  lappend chosen [list $iterm $best $feed $best_distance]
+  return $best
 }
 
-set macro_leaf_nets {}
-set index 0
-foreach entry $chosen {
-  lassign $entry iterm best feed distance
-  set leaf_box [[[net_driver $best] getInst] getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master clock_macro_buffer_$index]
-  set leaf_net [odb::dbNet_create $block clock_macro_$index]
-  $leaf_net setSigType CLOCK
-  $buffer setLocation [$leaf_box xMax] [$leaf_box yMin]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $leaf_net
-  $iterm connect $leaf_net
-  lappend macro_leaf_nets [$leaf_net getName]
-  puts [format "%-32s on %-20s beside %-28s fed from %-28s %6.1f um away" [[$iterm getInst] getName] \
-    [$leaf_net getName] [$best getName] [$feed getName] [expr {double($distance) / $dbu}]]
-  incr index
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each sink group gets a buffer of its own beside a tree buffer on the path up from its nearest leaf, fed from
+# that buffer's input net, so the feeding net only gains a pin where it already has one. The level is chosen after a
+# first trial at the leaf's own depth, from the measured arrival and the tree's arrivals along the path, to come
+# closest to the group's aim without passing it. A port group aims at the mean arrival of the clock's registers, to
+# which the port budgets count. An SRAM aims at its launching registers' mean less a lead: at the registers' depth,
+# 4,779 hold buffers stood on the SRAMs' 1,420 inputs, because their 55 ps of derated hold time does not shrink at
+# the fast corner, while the SRAM input paths had over 290 ps of setup slack to spare.
+set register_mean [mean [lmap pin [get_pins [all_registers -clock [get_clocks dsp_clk] -clock_pins]] \
+  {get_property $pin arrival_max_rise}]]
+puts [format "dsp_clk registers: mean late arrival %.1f ps at the slow corner" $register_mean]
+
+set groups {}
+foreach entry $macro_clocks {
+  lassign $entry iterm net
+  set inst [$iterm getInst]
+  set launches {}
+  foreach iterm_in [$inst getITerms] {
+    if {![$iterm_in isInputSignal] || [$iterm_in getNet] eq "NULL" || [[$iterm_in getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach start [get_fanin -to [get_pins [$inst getName]/[[$iterm_in getMTerm] getName]] -startpoints_only -flat] {
+      # the port registers are off their clock until they are hung, and have no arrival yet
+      if {[get_property $start is_register_clock] && [get_full_name [get_property $start instance]] ne [$inst getName]} {
+        set arrival [get_property $start arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+          lappend launches $arrival
+        }
+      }
+    }
+  }
+  set aim [expr {[llength $launches] > 0 ? [mean $launches] - $sram_clock_lead : $register_mean}]
+  set box [$iterm getBBox]
+  lappend groups [list clock_macro_[llength $groups] [list $iterm] $net $aim [list [$box xCenter] [$box yCenter]] macro]
+}
+foreach chunk $port_chunks {
+  lassign $chunk name members net
+  set x 0
+  set y 0
+  foreach member $members {
+    set box [[$member getInst] getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  set x [expr {$x / [llength $members]}]
+  set y [expr {$y / [llength $members]}]
+  lappend groups [list $name $members $net $register_mean [list $x $y] port]
+}
+
+set hung {}
+foreach group $groups {
+  lassign $group name members net aim location kind
+  lassign $location x y
+  set leaf [nearest_leaf $net $x $y]
+  if {$leaf eq {}} {
+    fail "no tree below [$net getName] for $name"
+  }
+  set path [tree_path $leaf $net]
+  set group_net [odb::dbNet_create $block $name]
+  $group_net setSigType CLOCK
+  foreach member $members {
+    $member connect $group_net
+  }
+
+  # a port group's buffer stands at the group and is driven from the tree by a feed buffer, so the wire across
+  # belongs to neither the tree nor the group's registers
+  if {$kind eq "port"} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_branch_buffer] ${name}_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $group_net
+    set feed_net [odb::dbNet_create $block ${name}_feed]
+    $feed_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed_net
+    set head [odb::dbInst_create $block [[ord::get_db] findMaster $cts_leaf_buffer] ${name}_feed_buffer]
+    [$head findITerm Y] connect $feed_net
+  } else {
+    set head [odb::dbInst_create $block [[ord::get_db] findMaster $cts_leaf_buffer] ${name}_buffer]
+    [$head findITerm Y] connect $group_net
+    set buffer $head
+  }
+  lappend hung [list $name $buffer $group_net $aim $kind $path $head]
+}
+
+# the head of a group goes beside the tree buffer of the chosen level and takes its input net
+proc hang_at {group level} {
+  lassign $group name buffer group_net aim kind path head
+  lassign [lindex $path $level] feed beside
+  set box [$beside getBBox]
+  set input [$head findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $feed
+  $head setLocation [$box xMax] [$box yMin]
+  $head setPlacementStatus PLACED
+}
+
+proc group_late {group} {
+  set late {}
+  foreach iterm [[lindex $group 2] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend late [late_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return [mean $late]
+}
+
+foreach group $hung {
+  hang_at $group 1
+}
 global_connect
 
 # three SRAMs on one leaf stretched its wire to 140 ps of slew at TT, so long clock wires get buffers
@@ -146,7 +306,7 @@ foreach pin [get_pins -quiet [all_registers -clock_pins]] {
     continue
   }
   set driver [net_driver $net]
-  if {[llength [$net getBTerms]] > 0 || ($driver ne {} && ![is_tree_buffer [$driver getInst]])} {
+  if {[llength [$net getBTerms]] > 0 || ($driver ne {} && [string match ICG* [[[$driver getInst] getMaster] getName]])} {
     lappend untreed $net
   }
 }
@@ -159,6 +319,128 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
+
+# level of each group from its trial at the leaf's depth
+estimate_parasitics -placement
+set levels {}
+foreach group $hung {
+  lassign $group name buffer group_net aim kind path head
+  set trial [group_late $group]
+  set offset [expr {$trial - [feed_arrival $path 1]}]
+  set level [expr {[llength $path] - 1}]
+  for {set candidate 0} {$candidate < [llength $path]} {incr candidate} {
+    if {[feed_arrival $path $candidate] + $offset <= $aim + [lindex $group_aim_window 1]} {
+      set level $candidate
+      break
+    }
+  }
+  lappend levels $level
+  puts [format "%-22s aim %6.1f ps, %6.1f ps at the leaf's depth, hung %d levels above its leaf on %s" $name $aim \
+    $trial $level [[lindex $path $level 0] getName]]
+}
+foreach group $hung level $levels {
+  hang_at $group $level
+}
+repair_clock_nets -max_wire_length 50
+estimate_parasitics -placement
+
+# A head moved up the tree stands farther from its group, so a group still past its aim goes up a level again, and
+# one that came out far ahead of it goes down. An SRAM clocked far ahead of its aim gives its read data to the
+# registers too early, and their hold repair then costs more than the SRAM inputs' did.
+lassign $group_aim_window below_aim above_aim
+for {set round 0} {$round < $group_rounds} {incr round} {
+  set moved 0
+  foreach group $hung index [lsearch -all $hung *] {
+    lassign $group name buffer group_net aim kind path head
+    set level [lindex $levels $index]
+    set late [group_late $group]
+    if {$late > $aim + $above_aim && $level < [llength $path] - 1} {
+      incr level
+    } elseif {$late < $aim - $below_aim && $level > 0} {
+      incr level -1
+    } else {
+      continue
+    }
+    lset levels $index $level
+    hang_at $group $level
+    incr moved
+    puts [format "%-22s %6.1f ps against its aim of %6.1f ps, now at level %d" $name $late $aim $level]
+  }
+  if {$moved == 0} {
+    break
+  }
+  repair_clock_nets -max_wire_length 50
+  estimate_parasitics -placement
+}
+detailed_placement
+check_placement -verbose
+
+# The port groups come out at different depths, so the earliest gets a delay buffer ahead of it, one at a time,
+# until every group lies within half a buffer's delay of the latest at the slow corner.
+proc group_arrivals {group} {
+  set late {}
+  set early {}
+  foreach iterm [[lindex $group 2] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  return [list [mean $late] [mean $early]]
+}
+
+proc spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+set port_hung [lsearch -all -inline -index 4 $hung port]
+proc port_times {} {
+  set lates {}
+  set earlies {}
+  foreach group $::port_hung {
+    lassign [group_arrivals $group] late early
+    lappend lates $late
+    lappend earlies $early
+  }
+  return [list $lates $earlies]
+}
+
+estimate_parasitics -placement
+lassign [port_times] lates earlies
+puts [format "port groups: %.1f ps apart at the slow corner, %.1f ps at the fast one, before the trim" \
+  [spread $lates] [spread $earlies]]
+set trim_step $port_trim_step
+for {set trims 0} {$trims < $port_trim_limit} {incr trims} {
+  set earliest 0
+  for {set index 1} {$index < [llength $lates]} {incr index} {
+    if {[lindex $lates $index] < [lindex $lates $earliest]} {
+      set earliest $index
+    }
+  }
+  set before [lindex $lates $earliest]
+  if {[tcl::mathfunc::max {*}$lates] - $before < $trim_step / 2.0} {
+    break
+  }
+  set buffer [lindex $port_hung $earliest 1]
+  set box [$buffer getBBox]
+  insert_buffer -buffer_cell $port_trim_buffer -load_pins [get_pins [$buffer getName]/A] \
+    -buffer_name clock_port_trim -net_name clock_port_trim \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [port_times] lates earlies
+  set trim_step [expr {max([lindex $lates $earliest] - $before, 1.0)}]
+  puts [format "port groups: trim ahead of %s adds %.1f ps, %.1f ps apart at the slow corner, %.1f ps at the fast one" \
+    [$buffer getName] $trim_step [spread $lates] [spread $earlies]]
+}
+
+foreach group $hung {
+  lassign $group name buffer net aim kind
+  lassign [group_arrivals $group] late early
+  puts [format "%-22s late %6.1f ps at the slow corner (aim %6.1f), early %6.1f ps at the fast one" $name $late $aim $early]
+}
 
 # port budgets follow the tree from here on
 read_tree_constraints

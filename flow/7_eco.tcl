@@ -42,6 +42,47 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+
+# The port groups of dsp_clk were levelled on estimated wires after the tree, and routed wires move them apart
+# again, so each group behind the latest at the slow corner gets as many trim buffers ahead of its buffer as the gap
+# holds.
+proc group_late {net} {
+  set late {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend late [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$late] / double([llength $late])}]
+}
+
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clock_port_*_buffer [$inst getName]] && ![string match *_feed_buffer [$inst getName]]} {
+    lappend port_buffers $inst
+  }
+}
+if {[llength $port_buffers] == 0} {
+  fail "no port group buffers in the routed design"
+}
+set lates {}
+foreach buffer $port_buffers {
+  lappend lates [group_late [[$buffer findITerm Y] getNet]]
+}
+set latest [tcl::mathfunc::max {*}$lates]
+foreach buffer $port_buffers late $lates {
+  set trims [expr {int(round(($latest - $late) / $port_trim_step))}]
+  puts [format "%-26s %6.1f ps at the slow corner, %.1f ps before the latest, %d trim buffers" [$buffer getName] \
+    $late [expr {$latest - $late}] $trims]
+  set box [$buffer getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set trim 0} {$trim < $trims} {incr trim} {
+    insert_buffer -buffer_cell $port_trim_buffer -load_pins [get_pins [$buffer getName]/A] \
+      -buffer_name clock_port_trim -net_name clock_port_trim \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  }
+}
+
 repair_design
 
 # a met end is left alone, since each repair call also pads the narrow ones

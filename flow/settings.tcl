@@ -134,6 +134,21 @@ set cts_leaf_buffer BUFx4_ASAP7_75t_R
 set cts_max_skew 40
 set macro_clock_pin clk
 set cts_threads 8
+# port registers of dsp_clk in groups of their own, levelled after the tree to within a trim buffer's delay, as
+# port group and registers a buffer; the chains' first flops lie apart, so each has its own. A buffer's registers
+# span at most port_branch_span along the edge, so that no repair splits its wire
+set port_branch_groups {rx 14 ch 14 scan 1}
+set port_branch_span 40
+set port_branch_buffer BUFx8_ASAP7_75t_R
+set port_trim_buffer BUFx2_ASAP7_75t_R
+set port_trim_limit 16
+# delay of one trim buffer and its wire at the slow corner, in ps, as measured after the tree
+set port_trim_step 24
+# how far ahead of its launching registers an SRAM is clocked, how far ahead of and past its aim a sink group may
+# come, in ps at the slow corner, and the rounds that may move a group a level
+set sram_clock_lead 60
+set group_aim_window {40 10}
+set group_rounds 3
 
 # post-tree repair, in ps
 set setup_margin 10
