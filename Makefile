@@ -128,6 +128,39 @@ check_floorplan: $(PNR_DIR)/3_4_detail_place.done
 	$(call tool_required,OPENROAD)
 	CHECK_DEF=$(CHECK_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/check_floorplan.log
 
+# reports on a routed layout: port register clocks at each corner, and hold buffers by path class at each mode and
+# corner, with the endpoints under the hold margin as the layout stands
+REPORT_DB ?= $(PNR_DIR)/final.odb
+REPORT_SPEF ?= $(PNR_DIR)/final.spef
+REPORT_LIB_FILES_SS = $(LIB_FILES)
+REPORT_LIB_FILES_TT = $(subst _SS_,_TT_,$(LIB_FILES))
+REPORT_LIB_FILES_FF = $(FAST_LIB_FILES)
+HOLD_MARGIN_PS ?= 15
+HOLD_BUFFER_NAMES ?= hold*
+.PHONY: port_clocks hold_classes
+port_clocks: | $(PNR_DIR)/reports
+	$(call tool_required,PNR)
+	@for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(REPORT_LIB_FILES_SS)" ;; TT) libs="$(REPORT_LIB_FILES_TT)" ;; *) libs="$(REPORT_LIB_FILES_FF)" ;; esac; \
+	  PORT_CLOCKS_DB=$(REPORT_DB) PORT_CLOCKS_SPEF=$(REPORT_SPEF) PORT_CLOCKS_CORNER=$$corner PORT_CLOCKS_LIBS="$$libs" \
+	    PORT_CLOCKS_SDC=$(FUNC_SDC) PORT_CLOCKS_REPORT=$(PNR_DIR)/reports/port_clocks_$$corner.rpt \
+	    $(PNR) -exit scripts/clocks/port_clocks.tcl > $(PNR_DIR)/logs/port_clocks_$$corner.log 2>&1 & \
+	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	cat $(PNR_DIR)/reports/port_clocks_SS.rpt $(PNR_DIR)/reports/port_clocks_TT.rpt $(PNR_DIR)/reports/port_clocks_FF.rpt; \
+	exit $$failed
+
+hold_classes: | $(PNR_DIR)/reports
+	$(call tool_required,PNR)
+	@for run in func:SS func:FF shift:SS shift:FF; do \
+	  mode=$${run%%:*}; corner=$${run#*:}; \
+	  case $$corner in SS) libs="$(REPORT_LIB_FILES_SS)" ;; *) libs="$(REPORT_LIB_FILES_FF)" ;; esac; \
+	  HOLD_DB=$(REPORT_DB) HOLD_SPEF=$(REPORT_SPEF) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_LIBS="$$libs" \
+	    HOLD_SDC=constraints/$$mode.sdc HOLD_MARGIN=$(HOLD_MARGIN_PS) HOLD_BUFFER_NAMES='$(HOLD_BUFFER_NAMES)' \
+	    HOLD_REPORT=$(PNR_DIR)/reports/hold_classes_$${mode}_$$corner.rpt \
+	    $(PNR) -exit scripts/hold/hold_classes.tcl > $(PNR_DIR)/logs/hold_classes_$${mode}_$$corner.log 2>&1 & \
+	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	cat $(PNR_DIR)/reports/hold_classes_*.rpt; exit $$failed
+
 clean_pnr:
 	rm -rf $(PNR_DIR)
 

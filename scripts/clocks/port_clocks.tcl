@@ -1,0 +1,80 @@
+read_db $::env(PORT_CLOCKS_DB)
+set corner $::env(PORT_CLOCKS_CORNER)
+define_corners $corner
+foreach lib $::env(PORT_CLOCKS_LIBS) {
+  read_liberty -corner $corner $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(PORT_CLOCKS_SDC)
+if {[info exists ::env(PORT_CLOCKS_SPEF)] && $::env(PORT_CLOCKS_SPEF) ne ""} {
+  read_spef -corner $corner $::env(PORT_CLOCKS_SPEF)
+} else {
+  source $::env(RC_TCL)
+  estimate_parasitics -placement
+}
+
+source [file join [file dirname [file normalize [info script]]] .. .. flow port_registers.tcl]
+
+# arrival as the middle of the early and the late latency, in ps
+proc arrival {pin} {
+  set pin [get_pins $pin]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  return [expr {($early + $late) / 2.0}]
+}
+
+set out [open $::env(PORT_CLOCKS_REPORT) w]
+set rows {}
+foreach clock {dsp_clk hclk} {
+  set all {}
+  foreach group $port_groups {
+    lassign $group name group_clock direction patterns
+    if {$group_clock ne $clock} {
+      continue
+    }
+    set times {}
+    foreach pin [port_registers $direction $patterns] {
+      set time [arrival $pin]
+      lappend times $time
+      if {[lsearch -exact -index 1 $all $pin] < 0} {
+        lappend all [list $name $pin $time]
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend rows [list $clock $name [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+  }
+  if {[llength $all] == 0} {
+    puts "ERROR: no port registers on $clock"
+    exit 1
+  }
+  set total 0.0
+  foreach entry $all {
+    set total [expr {$total + [lindex $entry 2]}]
+  }
+  set mean [expr {$total / [llength $all]}]
+  set worst {}
+  set worst_gap -1
+  foreach entry $all {
+    set gap [expr {abs([lindex $entry 2] - $mean)}]
+    if {$gap > $worst_gap} {
+      set worst_gap $gap
+      set worst $entry
+    }
+  }
+  lappend rows [list $clock all [llength $all] [lindex $worst 2] $mean $worst_gap [lindex $worst 1]]
+}
+
+puts $out [format "%-6s %-8s %-9s %6s %9s %9s %9s" corner clock group count min_ps mean_ps max_ps]
+foreach row $rows {
+  lassign $row clock name count low mean high pin
+  if {$name eq "all"} {
+    puts $out [format "%-6s %-8s %-9s %6d %9s %9.1f %9s  skew %.1f ps at %s (%.1f)" $corner $clock $name $count {} $mean {} $high $pin $low]
+  } else {
+    puts $out [format "%-6s %-8s %-9s %6d %9.1f %9.1f %9.1f" $corner $clock $name $count $low $mean $high]
+  }
+}
+close $out
+puts [exec cat $::env(PORT_CLOCKS_REPORT)]
