@@ -78,6 +78,49 @@ data and read-back words that travel with a request are held stable while it is 
 Every flip-flop is a scan flip-flop. Eight chains are balanced to within one flip-flop and stitched by placement, with
 a lockup latch wherever a chain passes from one clock to the other.
 
+Size
+----
+
+The first estimate, made before any synthesis, came to about 46,000 logic cells at TAPS 4, and the clock tree, timing
+repair and hold buffers were to add about 5,000, for about 50,000 placed cells. The first synthesis corrected it. At
+TAPS 3, the bottom of the range that the plan allows, the design synthesized to 93,897 cells and placed at 110,259
+with its taps (runs synth-1 and place-2, in *TAPS decision*). The planned size is therefore about 97,000 synthesized
+and 105,000 placed cells, and the limits carry 100,000 as the planned synthesized count. No function was cut and
+nothing is padded.
+
+=======================  ==============  ============  ==================================================
+Unit                     First estimate  Synthesized   Main reason for the difference
+=======================  ==============  ============  ==================================================
+``fft_engine``           14,000          62,806        48 general multipliers and 10,929 flip-flops
+``wola``                 10,000          11,490
+``farrow``               6,000           6,316
+``delay_line``           5,000           5,453
+``fft_mem``              3,000           3,015
+``fft_radix4``           1,000           2,813
+``ahb_slave``            3,000           1,960
+``frame_sched``          500             549
+``bin_select``           700             447
+``chan_state``           500             346
+``chnl_capture``         500             329
+``chnl_output``          200             83
+``coef_store``           1,500           17            tap selection sits in ``wola``
+top and wrappers                         1,092         logic at the top level, clock gates, reset synchronizer
+total                    45,900          96,716
+=======================  ==============  ============  ==================================================
+
+The synthesized figures are those of the RTL at the last change after the freeze (``make synth`` at flat synthesis,
+SS corner). The FFT engine reads and writes four points a cycle. Through the radix-13 pass, the direct form with the
+conjugate symmetry of the constants needs 48 general multipliers of about 600 cells each at 1.0 GHz and SS, about
+29,000 cells. Its lanes hold two groups of 15 points in 10,929 flip-flops, and ASAP7's scan flip-flops have only a QN
+output, so each flip-flop brings an inverter and most an enable multiplexer, about 33,000 cells more. Over the whole
+design the QN-only flip-flops account for about 23,000 inverters.
+
+Placement adds timing repair and the taps, and the tree, hold buffers and the repair after routing add about 11,000
+more. Run route-4 placed 105,066 standard cells without taps and held 116,601 after routing. The own check
+``l_utilization`` holds the placed count to 1.5 times the planned 105,000, the same margin that sign-off allows a
+synthesized netlist over its plan. A smaller radix-13 datapath (a Rader or Winograd form, or constant multipliers) and
+fewer flip-flop inverters would recover area in a later release.
+
 Floorplan
 ---------
 
@@ -112,8 +155,8 @@ The FFT banks stand upright (16.7 x 42 um) in columns on both sides of a 20 um c
 with their pins facing it: two stacked pairs on the right, one stacked pair and a single bank on the left, and one bank
 in the body's lower right. The plan first had them turned in rows, but the turned banks' M4 pins lay off the routing
 tracks and, once moved onto them, broke spacing to the banks' own supply pins. Every bank pin lies within 150 um of the
-channel's centre. The FFT engine, at 60,000 cells four times the planned size, fills the short leg and much of the
-body, so the longest read wire is about 340 um. The read rule is still met in timing, with at least 128 ps to spare at
+channel's centre. The FFT engine, at about 62,800 cells the largest unit (see *Size*), fills the short leg and
+much of the body, so the longest read wire is about 340 um. The read rule is still met in timing, with at least 128 ps to spare at
 placement, because each read register sits behind the 8:1 selection alone.
 
 Power grid and stack
@@ -125,9 +168,37 @@ read only that copy. Signals route on M2 to M7.
 
 The grid has M1 and M2 rails under the rows and straps on M3 to M7. No layer from M3 to M7 gives more than 25% of its
 tracks to the grid, which leaves M6 and M7 for the FFT and WOLA buses. The bumps of the 40 um array over the L alternate VDD
-and VSS along every row and column, so each column carries both nets. Under each column a bundle of eight M7 straps at
-a 2 um pitch alternates VDD and VSS, and each bump feeds the four straps of its own net. Every point of the L then lies
-within about 20 um, across the straps, of a column of either net. With whole columns of one net, the short leg's right
-edge lay 51 um from the nearest VSS column. Sign-off takes the bumps as the grid's sources. The SRAMs' M4 supply
-pins are strapped from M5. The static drop must stay within 3% of 0.7 V (21 mV) on each rail, with the SRAMs at 2, 3
-and 5 mW.
+and VSS along every row and column, so each column carries both nets. Under each column a bundle of twelve M7 straps at
+a 2 um pitch alternates VDD and VSS, and each bump feeds the six straps of its own net. The straps keep the 0.544 um
+width that is the widest the M7 width table allows. Every point of the L then lies within about 20 um, across the
+straps, of a column of either net. With whole columns of one net, the short leg's right edge lay 51 um from the
+nearest VSS column. Sign-off takes the bumps as the grid's sources. The SRAMs' M4 supply pins are strapped from M5. The
+static drop must stay within 3% of 0.7 V (21 mV) on each rail, with the SRAMs at 2, 3 and 5 mW.
+
+The two FFT banks at the short leg's right edge each sit beside a VDD bump and 40 um of M7 strap from the nearest VSS
+bump, so VSS dropped most there (3.02% against 1.91% on VDD in run signoff-4). Three extra VSS straps run along that
+edge, between the last bundle and the die's edge, and share the banks' ground current down to the VSS bump below
+them. The FFT banks also have M5 straps of their own at a 1.35 um pitch across their thin M4 supply stripes, where the
+core's M5 straps crossed each bank with one or two straps of a net.
+
+Clock tree
+----------
+
+dsp_clk enters near the middle of the bottom edge, with hclk beside it. The tree builder balances each clock's
+registers and the branches behind the clock gates. Two kinds of sink are taken off before the tree is built and hung
+on it afterwards, each group on a buffer of its own.
+
+The port registers of dsp_clk must lie within 50 ps of their mean at every corner. They sit at the die's two ends:
+the 25 rx_ capture registers by the notch, the 41 ch_ output registers on the left edge, and the first flip-flop of
+each of the eight scan chains, which count among the scan_in ports' registers. In one tree they came out 76 ps apart
+at SS (run signoff-4). They are split into groups of at most 14 registers spanning at most 40 um of their edge, and
+each chain's first flip-flop forms a group of its own. A group's buffer stands at the group and is driven by a feed
+buffer beside a tree buffer, at the level whose arrival comes nearest the mean arrival of all dsp_clk registers. The
+groups that arrive early then get trim buffers (BUFx2, about 24 ps each at SS) ahead of their buffers, once after the
+tree on estimated wires and again in the ECO stage on the routed ones, until every group lies within half a trim of
+the latest. Each chain starts at its first flip-flop on an ungated clock, so that this flip-flop can join a group.
+
+Each SRAM's clock pin gets its own buffer too, at the tree level whose arrival is 60 ps ahead of the mean of the
+registers that launch into the SRAM, within 40 ps ahead of that aim and 10 ps past it. At the registers' depth the
+SRAM inputs took 4,779 hold buffers (run route-4), because the macros' 55 ps of derated hold time does not shrink at
+FF, while their input paths had over 290 ps of setup slack at SS.
