@@ -175,10 +175,9 @@ CI_LOG_LINES ?= 15
 CI_FAIL_LOG_LINES ?= 60
 
 # Cores, against the 15 of the CI machine: the function sign-off takes 6, and the model check and the bench build 4
-# before it. Synthesis and placement take 8, with 1 for the own checks' bad inputs beside them. Once the design is
-# placed, place timing and then the early sign-off take 4, equivalence 4, and the lane of the open tools and the own
-# checks 1. The flow's threads are pinned in flow/settings.tcl, and those of synthesis and equivalence in
-# tools/tools.mk.
+# before it. Synthesis and placement take 8. Once the design is placed, place timing and then the early sign-off take
+# 4, equivalence 4, the lane of the open tools and the own checks 1, and the own checks' bad inputs 1. The flow's
+# threads are pinned in flow/settings.tcl, and those of synthesis and equivalence in tools/tools.mk.
 CI_FUNCTION_CORES ?= 6
 CI_EARLY_CORES ?= 4
 CI_LANES = ci-function ci-cases ci-timing ci-equivalence ci-layout
@@ -212,12 +211,13 @@ ci-function:
 	  --out $(BUILD_DIR)/signoff/ci-function || failed=1; \
 	exit $$failed
 
-# reduced stack, and the own checks on their bad inputs
+# reduced stack, and the own checks on their bad inputs, one of which is the placed design against the first
+# estimate of its size
 $(CI_DIR)/stack.pass:
 	@$(CI_STAGE) stack $(CI_MAKE) stack
 
-ci-cases: $(CI_DIR)/stack.pass
-	@$(CI_STAGE) own-check-cases $(CI_MAKE) own-check-cases
+ci-cases: $(CI_DIR)/placement.pass
+	@$(CI_STAGE) own-check-cases $(CI_MAKE) own-check-cases $(CI_PLACED)
 
 # synthesis and placement
 $(CI_DIR)/synthesis.pass: $(CI_DIR)/stack.pass
