@@ -26,7 +26,8 @@ host_reset   hresetn during a pending channel-table write (DR-6), a write and re
              commits the lanes staged before it, because the staging register has no reset
 table_idle   whole channel table loaded and read back with rx_valid low (DR-2)
 inflight     channels disabled while the Farrow holds them (DR-2)
-coef         coefficient load, read-back, rewrites during a WOLA window
+coef         coefficient load, read-back, rewrites during a WOLA window, then a dsp reset and the
+             fold_rounding case with its own coefficients and channel table, every output compared
 early        early frames, EARLY_COUNT, FRAME_COUNT, IRQ_STATUS, irq and its enable
 edges        bins 0 and 779, steps 1.0, 255.99998 and below 1.0, -131,072 through a negating phase
              correction (DR-8)
@@ -76,9 +77,11 @@ Sign-off therefore runs twelve of the thirteen runs, all except ``reset_edge``.
 The FFT memory asserts in every run that no bank is asked for two accesses in one cycle (DR-1). The schedule behind it
 is checked by ``model/fft_schedule.py``, a cycle model of both passes that fails at a write-back latency of 27.
 
-The thirteen runs of ``make bench`` take about 4 s of Verilator together (``hready_low`` 0.04 s). ``hready_low``
-passes in the four-state simulator; the other twelve passed there (``make bench-4state``) before the bus model gained
-the other slave, and have not been run there since. The SRAM models take an optional random start state (``+sram_random=SEED``), which only ``power_up`` uses. Its seed is given with the run's arguments in ``design.json``.
+The thirteen runs of ``make bench`` take about 3 s of Verilator together (3.16 s in the last run, ``coef`` 0.56 s and
+``hready_low`` 0.05 s). ``hready_low`` passes in the four-state simulator; the other twelve passed there
+(``make bench-4state``) before the bus model gained the other slave, and have not been run there since. The SRAM models
+take an optional random start state (``+sram_random=SEED``), which only ``power_up`` uses. Its seed is given with the
+run's arguments in ``design.json``.
 
 Coverage and mutants
 --------------------
@@ -90,8 +93,11 @@ Over all runs the RTL's lines are 98.3% covered and its branches 97.6%. What is 
 - constants of the FFT coefficient tables that the fixed schedule never selects,
 - the default state of the host interface's state machine.
 
-Sign-off draws 50 mutants. The testbench catches 26 of the 30 drawn over all modules and 19 of the 20 in control logic.
-No legal input reveals the survivors:
+Sign-off draws 50 mutants. The last run (``--only design,bench,mutants``) caught 26 of the 30 drawn over all modules and
+19 of the 20 in control logic, against bars of 26 and 14. One mutant of the FFT coefficient logic was proved to change
+no output and one of the delay line's queue was set aside by rule, and both were redrawn. The ``coef`` run catches the
+inverted low sum bit of the WOLA's last tap with the ``fold_rounding`` case (see *Rounding of the fold*). No legal input
+reveals the survivors:
 
 - ``pending_wait != 0`` stuck at 1 in frame_sched matters only when a WOLA start is blocked as the wait ends, which the
   schedule never allows (measured windows end 1,398 cycles after a frame, against 1,170 between processed frames plus
@@ -103,9 +109,36 @@ No legal input reveals the survivors:
 - ``lead_count + 0`` in the WOLA adds coefficient reads at the end of a window that nothing uses.
 
 A second draw (``--seed 2``) found that the reset sweep of the last channel entries went unchecked, and the dsp_reset
-run now checks it. Its remaining survivors are a carry-save bit of the FFT adder trees that data reveals only about once
-in 256 occurrences, a WOLA start seven cycles early (the specification bounds the latency but does not fix it), and
+run now checks it. Its survivors at the time were a carry-save bit of the FFT adder trees that data reveals only about
+once in 256 occurrences, a WOLA start seven cycles early (the specification bounds the latency but does not fix it), and
 logic that the fixed schedule never exercises.
+
+Rounding of the fold
+--------------------
+
+The fold rounds each sum with ``rnd(v, 11)``, and the WOLA's last tap computes only the sum bits that the fold keeps. An
+error of one LSB in the sum therefore reaches the fold output only when it carries across bit 11, which random data does
+in about one sum of 2,048. No other case carried such an error to an output, so an inverted low bit of the last tap's
+adder survived the mutant check. The ``fold_rounding`` case, which the ``coef`` run loads after its own case, aims at
+that step. Its taps are random over the full 16-bit range and its samples random at full scale, except that the
+generator chooses the newest sample of each fold sum so that the sum lies one LSB below a rounding step, where it rounds
+down, or exactly on it, where it rounds up.
+
+============================  =========================================================================
+Property                      fold_rounding
+============================  =========================================================================
+channels                      all 256, at step 1.0 with a fractional phase, random bins
+processed frames              6 (5,265 samples at the full input rate), 1,536 outputs
+sums one LSB below a step     2,766 of 9,360 (I and Q)
+sums exactly on a step        3,495 of 9,360
+sums not aimed                the 195 points of each later frame whose newest sample an earlier frame
+                              chose, and about half of the points whose newest tap is a multiple of 4
+============================  =========================================================================
+
+A sum one LSB too high then rounds up at a point of the first kind, and one LSB too low rounds down at a point of the
+second. The error still has to pass the FFT's roundings and the Farrow, so it changes few outputs. With the last tap's
+bit 0 inverted in the I sum of its first multiplier (the mutant that this case answers), the ``coef`` run fails at
+output 327 of the case, in its second processed frame.
 
 Known gaps
 ----------
@@ -127,6 +160,11 @@ Known gaps
   (hreadyout low in the other slave's data phase) and without it (an ERROR response without its first cycle). With
   further checks left out in a scratch copy of the testbench, the words read back carry the other slave's data.
 - The FFT adder-tree mutant above needs a long full-scale case that the testbench does not have.
+- ``fold_rounding`` aims only the newest sample of each fold sum, so 195 of the 780 points of each later frame, and
+  about half of those whose newest tap is a multiple of 4, are not at a rounding step. An error that moves a fold output
+  by one LSB reaches a channel output only through the FFT's and the Farrow's roundings, and the case has six processed
+  frames, so an error confined to a few points could still pass. The ``coef`` run has not been run in the four-state
+  simulator with this case.
 - The channel that ``sweep_race`` writes at each offset, 12 to 14 channels ahead of the sweep, was chosen from the
   RTL's sweep timing, because the specification does not give how long a request takes to cross to dsp_clk.
 - In ``power_up`` the checks after the channels are loaded were never seen to fail, because the design before the fix
