@@ -70,7 +70,8 @@ $(eval $(call pnr_stage,4_2_cts_repair,4_1_cts,$(TIMED_INPUTS)))
 $(eval $(call pnr_stage,5_1_global_route,4_2_cts_repair,$(TIMED_INPUTS)))
 $(eval $(call pnr_stage,5_2_detail_route,5_1_global_route,$(TIMED_INPUTS) $(RCX_RULES)))
 $(eval $(call pnr_stage,6_1_final,5_2_detail_route,$(TIMED_INPUTS) $(RCX_RULES)))
-$(eval $(call pnr_stage,7_eco,6_1_final,$(TIMED_INPUTS) $(RCX_RULES)))
+$(eval $(call pnr_stage,6_2_fast_hold,6_1_final,$(TIMED_INPUTS) $(RCX_RULES)))
+$(eval $(call pnr_stage,7_eco,6_2_fast_hold,$(TIMED_INPUTS) $(RCX_RULES)))
 
 floorplan: $(PNR_DIR)/2_1_floorplan.done
 pins: $(PNR_DIR)/2_2_pins.done

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir closure.tcl]
 
-load_corners 6_1_final
+load_corners 6_2_fast_hold
 set_thread_count $route_threads
 read_tree_constraints
 set_wires_and_cells
@@ -21,24 +21,7 @@ if {$spef_slow ne "" && $spef_fast ne ""} {
 tee -file $pnr_dir/reports/7_eco_before.limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 report_corner_timing 7_eco_before
 
-# cells and the pins of each net as they stand, to tell what the repair changed
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+set before [layout_snapshot]
 
 remove_fillers
 global_route -start_incremental
@@ -93,50 +76,7 @@ if {[worst_slack -min] < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 
-# only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# nets whose pins changed or moved lose their wires and are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "[dict size $touched] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $pnr_dir/reports/7_eco_route_drc.rpt -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1
+legalize_and_reroute $before 7_eco
 
 filler_placement $fill_cells
 check_placement -verbose
