@@ -66,6 +66,141 @@ foreach buffer $port_buffers late $lates {
   }
 }
 
+# FFT read rule
+# A bank's read data may pass the 8:1 selection and little more before its register, six cells at most. Timing
+# repair in placement buffered the wire from the selection to a few read registers that placement pulled away, and
+# those paths came out seven cells deep. Each such register's input goes back onto the net ahead of the repeaters,
+# where the polarity allows, with one strong repeater halfway, and the nets of the read paths take no more buffers.
+set read_depth_limit 6
+set read_repeater_cell BUFx12f_ASAP7_75t_R
+set repeater_names {rebuffer* load_slew* wire* split*}
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match INV* $master]} {
+    return 0
+  }
+  foreach pattern $::repeater_names {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set read_nets [dict create]
+set relinked {}
+set moved 0
+set pending {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $fft_bank_master} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [list [$iterm getNet] {}]
+      }
+    }
+  }
+}
+while {[llength $pending] > 0} {
+  set pending [lassign $pending entry]
+  lassign $entry net path
+  dict set read_nets [$net getName] $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[$load findITerm CLK] ne "NULL" || [[$load getMaster] isBlock]} {
+      if {[llength $path] <= $read_depth_limit || [llength $path] < 2} {
+        continue
+      }
+      # the last cell of the path and the repeaters ahead of it
+      lassign [lindex $path end] last_cell last_input
+      set chain_start [expr {[llength $path] - 2}]
+      set inversions 0
+      while {$chain_start >= 0 && [is_repeater [lindex $path $chain_start 0]]} {
+        if {[string match INV* [[[lindex $path $chain_start 0] getMaster] getName]]} {
+          incr inversions
+        }
+        incr chain_start -1
+      }
+      if {$chain_start == [llength $path] - 2 || $inversions % 2 != 0} {
+        continue
+      }
+      set source [[lindex $path [expr {$chain_start + 1}] 1] getNet]
+      if {[$last_input getNet] ne $source} {
+        puts "[$last_cell getName]/[[$last_input getMTerm] getName] moves from [[$last_input getNet] getName] to [$source getName]"
+        $last_input disconnect
+        $last_input connect $source
+        lappend relinked [list $last_cell $last_input $source]
+        incr moved
+      }
+      continue
+    }
+    set next [output_net $load]
+    if {$next ne "NULL"} {
+      lappend pending [list $next [concat $path [list [list $load $iterm]]]]
+    }
+  }
+}
+
+# repeaters left without loads go
+set removed 0
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![is_repeater $inst]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      lappend dead [list $inst $net]
+    }
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach entry $dead {
+    lassign $entry inst net
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+# one strong repeater halfway along each moved input's wire keeps its slew, still within the cell limit
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $relinked {
+  lassign $entry cell input source
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_box [[$iterm getInst] getBBox]
+    }
+  }
+  set cell_box [$cell getBBox]
+  set x [expr {([$driver_box xCenter] + [$cell_box xCenter]) / 2.0 / $dbu}]
+  set y [expr {([$driver_box yCenter] + [$cell_box yCenter]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $read_repeater_cell -load_pins [get_pins [$cell getName]/[[$input getMTerm] getName]] \
+    -buffer_name read_repeater -net_name read_repeater -location [list $x $y]
+  dict set read_nets [[$input getNet] getName] [$input getNet]
+}
+foreach name [dict keys $read_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+puts "FFT read rule: $moved read register inputs moved ahead of their repeaters, $removed repeaters removed, [dict size $read_nets] read nets held"
+
 repair_design
 
 # a met end is left alone, since each repair call also pads the narrow ones
