@@ -55,6 +55,19 @@ foreach clock {dsp_clk hclk} {
     set total [expr {$total + [lindex $entry 2]}]
   }
   set mean [expr {$total / [llength $all]}]
+
+  # sign-off measures the port registers against the mean of all the clock's registers
+  set register_times {}
+  foreach pin [get_pins [all_registers -clock [get_clocks $clock] -clock_pins]] {
+    lappend register_times [arrival [get_full_name $pin]]
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$register_times] / double([llength $register_times])}]
+  set register_gap 0.0
+  foreach entry $all {
+    set register_gap [expr {max($register_gap, abs([lindex $entry 2] - $register_mean))}]
+  }
+  lappend rows [list $clock registers [llength $register_times] $register_gap $register_mean {} {}]
+
   set worst {}
   set worst_gap -1
   foreach entry $all {
@@ -70,7 +83,10 @@ foreach clock {dsp_clk hclk} {
 puts $out [format "%-6s %-8s %-9s %6s %9s %9s %9s" corner clock group count min_ps mean_ps max_ps]
 foreach row $rows {
   lassign $row clock name count low mean high pin
-  if {$name eq "all"} {
+  if {$name eq "registers"} {
+    puts $out [format "%-6s %-8s %-9s %6d %9s %9.1f %9s  port registers up to %.1f ps from the mean of all registers" \
+      $corner $clock $name $count {} $mean {} $low]
+  } elseif {$name eq "all"} {
     puts $out [format "%-6s %-8s %-9s %6d %9s %9.1f %9s  skew %.1f ps at %s (%.1f)" $corner $clock $name $count {} $mean {} $high $pin $low]
   } else {
     puts $out [format "%-6s %-8s %-9s %6d %9.1f %9.1f %9.1f" $corner $clock $name $count $low $mean $high]
