@@ -188,7 +188,8 @@ dsp_clk enters near the middle of the bottom edge, with hclk beside it. The tree
 registers and the branches behind the clock gates. Two kinds of sink are taken off before the tree is built and hung
 on it afterwards, each group on a buffer of its own.
 
-The port registers of dsp_clk must lie within 50 ps of their mean at every corner. They sit at the die's two ends:
+The port registers of dsp_clk must lie within 50 ps of the mean arrival of all dsp_clk registers at every corner, the
+mean to which the port budgets count. They sit at the die's two ends:
 the 25 rx_ capture registers by the notch, the 41 ch_ output registers on the left edge, and the first flip-flop of
 each of the eight scan chains, which count among the scan_in ports' registers. In one tree they came out 76 ps apart
 at SS (run signoff-4). They are split into groups of at most 14 registers spanning at most 40 um of their edge, and
@@ -197,6 +198,9 @@ buffer beside a tree buffer, at the level whose arrival comes nearest the mean a
 groups that arrive early then get trim buffers (BUFx2, about 24 ps each at SS) ahead of their buffers, once after the
 tree on estimated wires and again in the ECO stage on the routed ones, until every group lies within half a trim of
 the latest. Each chain starts at its first flip-flop on an ungated clock, so that this flip-flop can join a group.
+The groups then lie within 14 ps of each other at SS, but the routed tree reaches its registers about 80 ps later than
+the wires estimated after the tree say, while the groups' short wires come out as estimated, so the groups sit about
+78 ps ahead of the registers' mean at SS (run route-5).
 
 Each SRAM's clock pin gets its own buffer too, at the tree level whose arrival is 60 ps ahead of the mean of the
 registers that launch into the SRAM, within 40 ps ahead of that aim and 10 ps past it. At the registers' depth the

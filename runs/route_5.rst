@@ -45,6 +45,22 @@ routed wires in the ECO stage::
     clock_port_ch_0_buffer      524.2 ps at the slow corner, 84.6 ps before the latest, 4 trim buffers
     clock_port_scan_2_buffer    608.8 ps at the slow corner, 0.0 ps before the latest, 0 trim buffers
 
+These figures measure the port registers against their own mean. Sign-off measures them against the mean arrival of
+all the clock's registers, and a partial sign-off run on trial 8 (``--only clocks,slack,ir,electrical``) read::
+
+    fail port_skew/func/SS/dsp_clk: 0.07828 ns (at most 0.05), u_capture.sample_i[6]$_DFF_P_/CLK at 0.524, mean
+    0.6023; 74 of 74 port registers over
+    fail port_skew/func/TT/dsp_clk: 0.052279 ns (at most 0.05), u_capture.sample_i[6]$_DFF_P_/CLK at 0.3606, mean
+    0.4129; 23 of 74 port registers over
+
+The groups came out together, but 78 ps ahead of the registers' mean at SS. After the tree they aimed at that mean as
+the estimated wires gave it, 525 ps, and the routed tree reached its registers about 80 ps later than estimated,
+while the groups' short wires came out as estimated. ``make port_clocks`` now reports the distance from the mean of
+all registers too, and read 75.7 and 50.7 ps on the same layout. An eleventh trial aimed the groups 80 ps past the
+estimated mean and read 24.9, 16.1 and 11.9 ps at SS, TT and FF, with setup +34.7 ps in the flow's report. In it,
+though, hold repair put buffers on 152 FFT read paths, which then passed seven cells, so that trial was not taken and
+the port skew stays open in this layout.
+
 hclk's port registers read 41.1, 26.7 and 18.8 ps at SS, TT and FF in trial 9, against 37.4, 25.6 and 19.0 ps on
 route-4. Their groups are left to the tree.
 
