@@ -4,8 +4,8 @@ Integration
 Colobus-CHNL is handed to payload integration as a hardened block on the seven-layer stack, M1 to M7. The payload
 places sixteen copies, each with a JESD204C receive block in the notch of its L. ``make views`` writes every view
 into ``build/views/``, and ``make integration-check`` reads that folder alone in a fresh OpenROAD session, as a new
-user would. This chapter is a draft. Its figures come from the views run at commit a039873, made on the routed
-database built at commit 7bce4a9 (the layout of run route-4), and will be refreshed from the final sign-off run.
+user would. Its figures come from run signoff-5, in which a clean checkout of commit 809f893 built the design and the
+views and sign-off then judged them, unless a figure names another run.
 
 Views
 -----
@@ -34,10 +34,10 @@ to the rest of the platform. The integrator rebuilds it from its own installed p
 ``kit_command.txt``. Without the OVERLAP layer, OpenROAD drops the abstract's outline with only a warning (ODB-0176)
 and takes the whole bounding box as the block.
 
-``make views`` runs the stack checks on the folder's own files. The views run passed both::
+``make views`` runs the stack checks on the folder's own files. Run signoff-5 passed both::
 
     check_stack: PASS: 9 files under build/views/kit name no layer above M7
-    stack_shapes: PASS no shape on M8, M9, V7 or V8 in 1 GDS (1,146,726 shapes) and 2 LEF
+    stack_shapes: PASS no shape on M8, M9, V7 or V8 in 1 GDS (1,130,107 shapes) and 2 LEF
 
 Outline and keep-outs
 ---------------------
@@ -93,15 +93,18 @@ Power
 
 The block takes its supply from the bumps of a 40 um array over the L, at x = 20 + 40 i and y = 20 + 40 j, with VDD
 where i + j is even and VSS where it is odd. Under each bump column a bundle of twelve M7 straps, 0.544 um wide at a
-2 um pitch, alternates VDD and VSS, and each bump feeds the six straps of its own net. The abstract gives these
-straps as the supply pins, 54 on VDD and 54 on VSS, each running the height of the L under its column.
+2 um pitch, alternates VDD and VSS, and each bump feeds the six straps of its own net. Three more VSS straps run
+along the short leg's right edge, between the last bundle and the die's edge, and are fed through the grid below
+them, not by a bump of their own. The abstract gives all these straps as the supply pins, 54 on VDD and 57 on VSS,
+each running the height of the L under its column.
 
 =====================================  ===================================================================
 Item                                   Value
 =====================================  ===================================================================
 Bumps inside the L                     20 VDD and 19 VSS (generated source points: 119 VDD and 113 VSS,
                                        on the straps below each bump)
-Straps                                 M7, 0.544 um, 2 um pitch, 12 a column, 9 columns
+Straps                                 M7, 0.544 um, 2 um pitch, 12 a column, 9 columns, and 3 VSS
+                                       straps along the short leg's right edge
 Static drop limit of the block         3% of 0.7 V (21 mV) on each rail, measured from the M7 bump points
 Static drop                            VDD 1.91% (13.3 mV), VSS 3.02% (21.2 mV) at FFT bank 5, run
                                        signoff-4
@@ -123,18 +126,18 @@ as Liberty clock tree paths, which a timer counts only for a propagated clock, s
 the block's clock pins. The port budgets count from one register's clock pin near the mean arrival of the port
 registers (the reference register, named in ``README.txt``).
 
-Insertion delay from the views run, in ps, at zero input slew:
+Insertion delay from run signoff-5's views, in ps, at zero input slew:
 
 ======  ========  =========  =========  =============  ============  ============
 Corner  Clock     Tree min   Tree max   Reference      Reference     Mean of the
                                         early          late          registers
 ======  ========  =========  =========  =============  ============  ============
-SS      dsp_clk   388.0      627.4      418.4          482.2         456.8
-SS      hclk      273.3      337.9      306.1          346.3         315.0
-TT      dsp_clk   271.9      432.5      287.3          330.8         318.6
-TT      hclk      191.9      236.2      213.7          241.7         220.2
-FF      dsp_clk   205.2      321.8      225.3          258.0         239.7
-FF      hclk      145.1      178.0      160.9          181.8         166.0
+SS      dsp_clk   418.8      695.6      501.2          580.5         565.1
+SS      hclk      239.8      329.2      267.0          306.0         283.9
+TT      dsp_clk   293.2      476.6      344.8          398.1         389.4
+TT      hclk      169.2      227.8      186.6          213.5         198.2
+FF      dsp_clk   222.5      353.4      261.8          301.7         290.2
+FF      hclk      128.9      170.6      141.1          161.2         149.6
 ======  ========  =========  =========  =============  ============  ============
 
 The spread between tree min and max includes the SRAM and clock-gate branches. The port skew of dsp_clk, the spread

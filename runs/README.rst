@@ -184,3 +184,25 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      -
      -
      - `Fourth sign-off run <signoff_4.rst>`_
+   * - route-5
+     - bbdb64a
+     - detailed route, hold at FF, ECO, GDS (trial 10 of ten)
+     - +2.5
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - 114,236
+     - 17,009
+     - `Fifth routed design <route_5.rst>`_
+   * - signoff-5a
+     - f5ae9b9 (route-5 trial 8)
+     - partial sign-off: clocks, slack, ir, electrical
+     - +4.4
+     - 0
+     - +14.1
+     -
+     - not judged
+     -
+     -
+     - `Fifth routed design <route_5.rst>`_

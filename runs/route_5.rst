@@ -46,7 +46,8 @@ routed wires in the ECO stage::
     clock_port_scan_2_buffer    608.8 ps at the slow corner, 0.0 ps before the latest, 0 trim buffers
 
 These figures measure the port registers against their own mean. Sign-off measures them against the mean arrival of
-all the clock's registers, and a partial sign-off run on trial 8 (``--only clocks,slack,ir,electrical``) read::
+all the clock's registers, and a partial sign-off run on trial 8 (run signoff-5a, ``--only clocks,slack,ir,electrical``)
+read::
 
     fail port_skew/func/SS/dsp_clk: 0.07828 ns (at most 0.05), u_capture.sample_i[6]$_DFF_P_/CLK at 0.524, mean
     0.6023; 74 of 74 port registers over
@@ -122,7 +123,15 @@ trial 8                            2.50%    2.40%    21.8%
 =================================  =======  =======  =========================
 
 In trial 8 the worst VDD point lies at a cluster of clock repeaters near FFT bank 1, which the SRAM clock buffers'
-longer wires brought in.
+longer wires brought in. Sign-off (run signoff-5a) read the drop of trial 8 at 2.05% (14.3 mV) on VDD at that cluster
+and 2.47% (17.3 mV) on VSS at FFT bank 5, against 1.91% and 3.02% in run signoff-4::
+
+    drop/VDD  pass  2.0487 % (at most 3), 14.3 mV at wire11042 (288.198, 113.13)
+    drop/VSS  pass  2.465 % (at most 3), 17.3 mV at u_fft_mem.u_bank_5.u_macro (351.064, 101.904)
+
+The same run passed slack in both modes at SS, TT and FF (36 of 36, worst setup +4.4 ps at SS on a path from an rx_
+capture register), the electrical checks, the clock-pin slew (30.5 ps at TT against 60) and hclk's port skew
+(41.9 ps at SS against 200).
 
 FFT read rule
 -------------
