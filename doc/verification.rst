@@ -78,10 +78,9 @@ The FFT memory asserts in every run that no bank is asked for two accesses in on
 is checked by ``model/fft_schedule.py``, a cycle model of both passes that fails at a write-back latency of 27.
 
 The thirteen runs of ``make bench`` take about 3 s of Verilator together (3.16 s in the last run, ``coef`` 0.56 s and
-``hready_low`` 0.05 s). ``hready_low`` passes in the four-state simulator; the other twelve passed there
-(``make bench-4state``) before the bus model gained the other slave, and have not been run there since. The SRAM models
-take an optional random start state (``+sram_random=SEED``), which only ``power_up`` uses. Its seed is given with the
-run's arguments in ``design.json``.
+``hready_low`` 0.05 s). All thirteen also pass in the four-state simulator (``make bench-4state``, on the testbench of
+commit 612011f). The SRAM models take an optional random start state (``+sram_random=SEED``), which only ``power_up``
+uses. Its seed is given with the run's arguments in ``design.json``.
 
 Coverage and mutants
 --------------------
