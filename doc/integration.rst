@@ -106,25 +106,22 @@ Bumps inside the L                     20 VDD and 19 VSS (generated source point
 Straps                                 M7, 0.544 um, 2 um pitch, 12 a column, 9 columns, and 3 VSS
                                        straps along the short leg's right edge
 Static drop limit of the block         3% of 0.7 V (21 mV) on each rail, measured from the M7 bump points
-Static drop                            VDD 1.91% (13.3 mV), VSS 3.02% (21.2 mV) at FFT bank 5, run
-                                       signoff-4
-Power                                  88.8 mW on the testbench's workload run (all 256 channels enabled),
-                                       run signoff-3
+Static drop                            VDD 2.05% (14.3 mV), VSS 2.47% (17.3 mV) at FFT bank 5
+Power                                  89.4 mW on the testbench's workload run (all 256 channels enabled)
 =====================================  ===================================================================
 
 The limit of 21 mV is the block's own share, from its bump points down to the cells. The drop of the top's bump
-distribution and of the package adds to it, so the payload's own budget must leave room for both. The VSS drop of
-run signoff-4 misses the block's share by 0.2 mV and stands in the list of open items. The SRAMs count in the drop
-at fixed figures of 2, 3 and 5 mW and in the power through their typical-only views, so both figures are estimates
-where the SRAMs take part.
+distribution and of the package adds to it, so the payload's own budget must leave room for both. The block uses
+17.3 mV of its share on VSS and 14.3 mV on VDD. The SRAMs count in the drop at fixed figures of 2, 3 and 5 mW and in
+the power through their typical-only views, so both figures are estimates where the SRAMs take part.
 
 Clocks
 ------
 
 dsp_clk runs at 1.0 GHz and hclk at 250 MHz, and the two are asynchronous. The models carry the block's clock tree
 as Liberty clock tree paths, which a timer counts only for a propagated clock, so the top balances its own tree to
-the block's clock pins. The port budgets count from one register's clock pin near the mean arrival of the port
-registers (the reference register, named in ``README.txt``).
+the block's clock pins. The port budgets count from one register's clock pin near the mean arrival of all the
+clock's registers (the reference register, named in ``README.txt``).
 
 Insertion delay from run signoff-5's views, in ps, at zero input slew:
 
@@ -132,17 +129,19 @@ Insertion delay from run signoff-5's views, in ps, at zero input slew:
 Corner  Clock     Tree min   Tree max   Reference      Reference     Mean of the
                                         early          late          registers
 ======  ========  =========  =========  =============  ============  ============
-SS      dsp_clk   418.8      695.6      501.2          580.5         565.1
-SS      hclk      239.8      329.2      267.0          306.0         283.9
-TT      dsp_clk   293.2      476.6      344.8          398.1         389.4
+SS      dsp_clk   417.1      693.3      536.9          616.0         563.3
+SS      hclk      239.8      329.2      267.0          306.1         283.9
+TT      dsp_clk   291.8      474.7      343.4          396.3         388.1
 TT      hclk      169.2      227.8      186.6          213.5         198.2
-FF      dsp_clk   222.5      353.4      261.8          301.7         290.2
+FF      dsp_clk   221.2      351.8      262.1          301.7         289.2
 FF      hclk      128.9      170.6      141.1          161.2         149.6
 ======  ========  =========  =========  =============  ============  ============
 
-The spread between tree min and max includes the SRAM and clock-gate branches. The port skew of dsp_clk, the spread
-of the port registers' arrivals, is 75.8 ps at SS and 50.06 ps at TT (run signoff-4) against a limit of 50 ps, and
-stands in the list of open items. It was not measured at FF in the views run.
+The spread between tree min and max includes the SRAM and clock-gate branches. Sign-off holds the port registers
+within 50 ps of the mean arrival of all the clock's registers. hclk's lie within 41.9 ps at SS (limit 200 ps).
+dsp_clk's lie within 14 ps of each other but 78.5 ps ahead of the mean at SS, 52.6 ps at TT and 38.7 ps at FF, so that
+item stands open. A top that times the ports from the models sees this as the difference between the reference
+register's arrival and the port registers' own.
 
 Port budgets, in ps, against the reference register's arrival:
 
@@ -162,8 +161,8 @@ dsp_rst_n                                        none      at most 1000 to its s
                                                            (set_max_delay)
 ===============================================  ========  ===========  ===========
 
-In the block's own timing of the views run, the tightest port paths are the setup of ch_num[1] (130.5 ps at SS,
-312.6 at FF) and the hold of haddr[9] (29.3 ps at SS, 11.7 at FF).
+In the block's own timing of run signoff-5's views, the tightest port paths are the setup of ch_i[14] (29.7 ps at SS),
+the hold of hwdata[0] (18.8 ps at SS) and the hold of rx_i[10] (5.1 ps at FF).
 
 Resets
 ------
@@ -192,7 +191,8 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop, in eight chains stitched by placement and balanced to within one flip-flop.
-Run signoff-3 shifted 17,873 scan flops in 6,897 cycles, so each chain holds 2,234 or 2,235 flops. scan_en selects
+Run signoff-5 shifted 17,873 scan flops in 6,897 cycles, so each chain holds 2,234 or 2,235 flops. Each chain starts at
+a flip-flop on an ungated dsp_clk, whose clock sits with the port registers. scan_en selects
 the scan input of every flop, and test_mode holds every clock gate open. Both are low in the functional mode. In
 shift both are high, and dsp_clk and hclk run at 100 MHz in phase. A lockup latch (DLLx1) sits wherever a chain passes
 from dsp_clk to hclk flip-flops, so the chains pass between the clocks only in that direction. scan_out is bounded
@@ -216,10 +216,10 @@ The models leave out:
   is an estimate at SS and FF.
 
 The integration check measured how far the models differ from the block's own timing. It compared 640 port checks
-(setup and hold of 160 ports at SS and FF). The largest difference was 40.6 ps, with the model worse than the block on
-the hold of hrdata[10] at SS, and the model was at most 0.1 ps better than the block (setup of hwdata[26] at FF).
-The check allows 10 ps better and 50 ps worse, because a model that reads a path better than the block would hide a
-miss at the top, while one that reads it worse only costs margin. The hclk outputs take most of the difference.
+(setup and hold of 160 ports at SS and FF). The largest difference was 19.9 ps, with the model worse than the block on
+the hold of hresp at SS, and the model was at most 0.1 ps better than the block (setup of rx_i[4] at SS). The check
+allows 10 ps better and 50 ps worse, because a model that reads a path better than the block would hide a miss at the
+top, while one that reads it worse only costs margin. The hclk outputs take most of the difference.
 
 Integration check
 -----------------
@@ -238,11 +238,11 @@ receive block (a placement blockage and an obstruction on M1 to M7). It fails wh
 
 Clock ports, and ports under set_max_delay or set_false_path, are not compared. ``make integration-check-case`` runs
 the same check on a copy of the views whose abstract closes the notch, and passes only if the check reports a miss.
-In the views run the check passed on the views and failed on the copy::
+On run signoff-5's views the check passed, and failed on the copy::
 
     integration_check: PASS 2 outline rectangles, 179 signal pins (left 41 bottom 113 notch_vertical 25), supply
-    straps VDD 54 VSS 54; 640 port checks at SS and FF, largest difference -40.6 ps (hold of hrdata[10] at SS),
-    most optimistic +0.1 ps (setup of hwdata[26] at FF), limits +10 and -50 ps
+    straps VDD 54 VSS 57; 640 port checks at SS and FF, largest difference -19.9 ps (hold of hresp at SS), most
+    optimistic +0.1 ps (setup of rx_i[4] at SS), limits +10 and -50 ps
 
     outline rectangle (0.000, 0.000, 359.424, 224.640) covers the notch (233.712, 123.660, 359.424, 224.640)
     integration_check: FAIL 9 findings; 1 outline rectangles, ...
@@ -252,8 +252,8 @@ Not run
 
 - No top was routed, so the check shows that the pins lie on the edges, not that a router reaches them through the
   abstract's obstructions, which cover the pins' own layers up to the edge.
-- No sign-off ran on the views run. The drop, power, port skew and scan figures above come from runs signoff-3 and
-  signoff-4, on the layouts of commits 487b8d1 and 2867f99.
+- The release bars (``signoff run --release``) were not run on the views. Run signoff-5 judged the layout behind them
+  and left the port skew of dsp_clk open.
 - Flat timing of a top with the block's netlist and SPEF was not run, so the models were compared with the block
   alone, not with a flat top.
 - The receive block's own abstract was not at hand, so the stand-in has the notch's size and no pins.

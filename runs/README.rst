@@ -206,3 +206,14 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      -
      -
      - `Fifth routed design <route_5.rst>`_
+   * - signoff-5
+     - 809f893 (v1.0), layout of route-5
+     - whole run of make signoff from a clean checkout, with --record
+     - +4.9
+     - 0
+     - +14.1
+     -
+     - 0 beyond stock
+     - 114,236
+     - 17,009
+     - `Fifth sign-off run <signoff_5.rst>`_
