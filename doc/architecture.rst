@@ -2,7 +2,7 @@ Architecture
 ============
 
 Colobus-CHNL is one flat block, ``colobus_chnl``, on ASAP7 with the metal stack cut to M7. A complex stream of
-500 MS/s enters on the rx_ port, a WOLA front end and a 780-point prime-factor FFT split it into 780 channels of
+500 MS/s enters on the ``rx_`` port, a WOLA front end and a 780-point prime-factor FFT split it into 780 channels of
 854.7 kS/s on a 641.03 kHz raster, and an interleaved cubic Farrow resamples up to 256 selected channels to their own
 rates. The datapath runs on dsp_clk at 1.0 GHz. A 32-bit AHB-Lite slave on hclk at 250 MHz loads the coefficients and
 the channel table. The exact function is given in *Function and numeric formats*, the units in *Microarchitecture*
@@ -58,12 +58,12 @@ alone, in the read cycle.
 Clocking, resets and modes
 --------------------------
 
-============  ==================================  =============================  ===========================
-Mode          dsp_clk                             hclk                           Held
-============  ==================================  =============================  ===========================
-func          1.0 ns, setup uncertainty 30 ps     4.0 ns, 100 ps, asynchronous   scan_en = 0, test_mode = 0
-shift         10.0 ns                             10.0 ns, in phase with dsp_clk scan_en = 1, test_mode = 1
-============  ==================================  =============================  ===========================
+============  ==================================  ===============================  ===========================
+Mode          dsp_clk                             hclk                             Held
+============  ==================================  ===============================  ===========================
+func          1.0 ns, setup uncertainty 30 ps     4.0 ns, 100 ps, asynchronous     scan_en = 0, test_mode = 0
+shift         10.0 ns                             10.0 ns, in phase with dsp_clk   scan_en = 1, test_mode = 1
+============  ==================================  ===============================  ===========================
 
 Hold uncertainty is 8 ps in both modes. Setup is signed off at SS (0.63 V, 100 C) with 5% on-chip variation, and hold
 at SS and FF.
@@ -147,9 +147,9 @@ The host, clock, reset and scan pins lie on the bottom edge, with dsp_clk near i
 Every macro has its signal pins along one long edge on M4. The 84 um macros are nearly as tall as the upper arm, so
 they stand upright there with their pins facing sideways into vertical channels: the channel-state bank near the left
 edge, then the coefficient bank, then the four delay-line banks as two facing pairs that share a channel for their
-read streams. A strip of about 10 um stays free along the notch's vertical edge for the rx_ pins and the capture
+read streams. A strip of about 10 um stays free along the notch's vertical edge for the ``rx_`` pins and the capture
 registers. The WOLA sits in the body below the coefficient and delay-line banks, and the Farrow and bin selection on
-the body's left, with the output registers against the ch_ pins.
+the body's left, with the output registers against the ``ch_`` pins.
 
 The FFT banks stand upright (16.7 x 42 um) in columns on both sides of a 20 um channel at the short leg's centre,
 with their pins facing it: two stacked pairs on the right, one stacked pair and a single bank on the left, and one bank
@@ -190,7 +190,7 @@ on it afterwards, each group on a buffer of its own.
 
 The port registers of dsp_clk must lie within 50 ps of the mean arrival of all dsp_clk registers at every corner, the
 mean to which the port budgets count. They sit at the die's two ends:
-the 25 rx_ capture registers by the notch, the 41 ch_ output registers on the left edge, and the first flip-flop of
+the 25 ``rx_`` capture registers by the notch, the 41 ``ch_`` output registers on the left edge, and the first flip-flop of
 each of the eight scan chains, which count among the scan_in ports' registers. In one tree they came out 76 ps apart
 at SS (run signoff-4). They are split into groups of at most 14 registers spanning at most 40 um of their edge, and
 each chain's first flip-flop forms a group of its own. A group's buffer stands at the group and is driven by a feed

@@ -56,7 +56,7 @@ block (125.712 x 100.980 um)
 ==============================  ===========================  ===========================
 
 Every layer from M1 to M7, and the implant, well and base layers, is obstructed over the whole L and nowhere in the
-notch. The receive block can abut the notch's two edges with no halo. The rx_ pins on the notch's vertical edge stand
+notch. The receive block can abut the notch's two edges with no halo. The ``rx_`` pins on the notch's vertical edge stand
 back 0.096 um from it, the wide-metal spacing of M4 in whole tracks, so a receive block that abuts the edge reaches
 them with a wire of that length. The block needs no halo of its own on its outer edges. The SRAMs inside keep their
 own halos, and the top sees none of them.
@@ -145,21 +145,22 @@ register's arrival and the port registers' own.
 
 Port budgets, in ps, against the reference register's arrival:
 
-===============================================  ========  ===========  ===========
-Ports                                            Clock     Input min,   Output min,
-                                                           max          max
-===============================================  ========  ===========  ===========
+===============================================  ========  ==================  ====================
+Ports                                            Clock     Input min, max      Output min, max
+===============================================  ========  ==================  ====================
 rx_valid, rx_i, rx_q                             dsp_clk   0, 400
-ch_valid, ch_i, ch_q, ch_num                     dsp_clk                0, 500
+ch_valid, ch_i, ch_q, ch_num                     dsp_clk                       0, 500
 hresetn, hsel, haddr, htrans, hwrite, hsize,     hclk      0, 1800
 hwdata, hready
-hreadyout, hresp, hrdata, irq                    hclk                   0, 1600
+hreadyout, hresp, hrdata, irq                    hclk                          0, 1600
 scan_en, test_mode, scan_in                      dsp_clk   0, 400
-scan_out                                         none                   at most 1000 from the clock
-                                                                        edge (set_max_delay)
-dsp_rst_n                                        none      at most 1000 to its synchronizers
+scan_out                                         none                          at most 1000 from
+                                                                               the clock edge
+                                                                               (set_max_delay)
+dsp_rst_n                                        none      at most 1000 to
+                                                           its synchronizers
                                                            (set_max_delay)
-===============================================  ========  ===========  ===========
+===============================================  ========  ==================  ====================
 
 In the block's own timing of run signoff-5's views, the tightest port paths are the setup of ch_i[14] (29.7 ps at SS),
 the hold of hwdata[0] (18.8 ps at SS) and the hold of rx_i[10] (5.1 ps at FF).

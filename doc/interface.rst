@@ -1,8 +1,8 @@
 Interface
 =========
 
-Colobus-CHNL takes one complex sample stream on its rx_ port, delivers resampled channel samples on its ch_ port, and is
-configured over a 32-bit AHB-Lite slave. The rx_ and ch_ ports are timed by dsp_clk and the host port by hclk.
+Colobus-CHNL takes one complex sample stream on its ``rx_`` port, delivers resampled channel samples on its ``ch_`` port, and is
+configured over a 32-bit AHB-Lite slave. The ``rx_`` and ``ch_`` ports are timed by dsp_clk and the host port by hclk.
 
 Ports
 -----
@@ -39,7 +39,7 @@ scan_out            out    8                scan chain outputs
 Sample input
 ------------
 
-The rx_ port has no flow control. A sample is accepted in every dsp_clk cycle in which rx_valid is high and the
+The ``rx_`` port has no flow control. A sample is accepted in every dsp_clk cycle in which rx_valid is high and the
 datapath is out of reset. The nominal rate is one sample every two cycles (500 MS/s at 1.0 GHz). Samples may arrive
 faster, up to one every cycle, and the frames that then arrive early are counted and skipped (see *Function and numeric
 formats*, section Frames).
@@ -95,7 +95,7 @@ Resets
 =================  ========================================================================================
 Reset              Effect
 =================  ========================================================================================
-dsp_rst_n alone    The datapath, the frame count and alignment, FRAME_COUNT and EARLY_COUNT clear. rx_
+dsp_rst_n alone    The datapath, the frame count and alignment, FRAME_COUNT and EARLY_COUNT clear. ``rx_``
                    samples are dropped. ch_valid is low. After the reset the channel state is swept, which
                    clears every channel's phase and history and keeps its enable, bin and step. The
                    coefficient memory and the channel configuration are kept.

@@ -10,7 +10,7 @@ Units
 =============  ==============  =====================================================================
 Unit           Clock           Function
 =============  ==============  =====================================================================
-chnl_capture   dsp_clk         rx_ registers, packing of five samples a word, frame end pulse
+chnl_capture   dsp_clk         ``rx_`` registers, packing of five samples a word, frame end pulse
 delay_line     dsp_clk         four 256x128 banks, circular buffer of 5,120 samples, WOLA read streams
 coef_store     dsp_clk         one 256x256 bank of taps in WOLA order, host port
 wola           wola_clk        2T complex-by-real MACs, two fold outputs a cycle in quarter order
@@ -22,7 +22,7 @@ bin_select     farrow_clk      bin to slot, FFT memory read, phase correction
 farrow         farrow_clk      cubic Farrow, one channel every two cycles, state read and write-back
 chan_state     dsp_clk         one 256x256 bank, Farrow and host arbitration, sweep after reset
 ahb_slave      hclk, dsp_clk   AHB-Lite slave, registers, 256-bit staging, request handshake
-chnl_output    dsp_clk         ch_ port registers
+chnl_output    dsp_clk         ``ch_`` port registers
 =============  ==============  =====================================================================
 
 wola_clk, fft_clk and farrow_clk are dsp_clk through ``clock_gate``. Each gate is open while its window is active

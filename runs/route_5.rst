@@ -29,8 +29,8 @@ route-4 rebuilt                                                 101.8/69.0/50.1 
 10: ECO takes repeaters off the deepest FFT read paths          13.9/8.4/5.9      7,562
 ==============================================================  ================  ==========
 
-In route-4 the rx_ capture registers hung on several leaves of the tree and spread over 90 ps among themselves at SS,
-while the ch_ output registers sat together at the tree's latest arrivals. Three further causes showed in the
+In route-4 the ``rx_`` capture registers hung on several leaves of the tree and spread over 90 ps among themselves at SS,
+while the ``ch_`` output registers sat together at the tree's latest arrivals. Three further causes showed in the
 trials. The tree builder copied buffers that were placed ahead of it and split their groups (trial 1). A group buffer
 placed beside a distant tree buffer drove a wire long enough for repair to split it, and one register then sat
 behind a repair buffer 170 ps late (trial 2). Sign-off counts each scan chain's first flip-flop among the scan_in
@@ -94,9 +94,9 @@ about 1,070 buffers into the functional class. Trial 7, with no lower bound on t
 the SRAM inputs and 2,121 on functional paths. The scan shift class, now the largest, is left for a later change of
 the stitch order against the tree's leaves.
 
-The port class grew from 0 to 293 buffers, most on the ch_ outputs. The flow times both corners in one session, and
+The port class grew from 0 to 293 buffers, most on the ``ch_`` outputs. The flow times both corners in one session, and
 the output delay's reference register then takes the slow corner's latency at the fast corner too, so the flow repairs
-a hold miss that sign-off, one corner a session, does not see. The ch_ outputs' setup slack at SS fell to 25.9 ps in a
+a hold miss that sign-off, one corner a session, does not see. The ``ch_`` outputs' setup slack at SS fell to 25.9 ps in a
 session with SS alone, and the flow's own two-corner report reads 1.9 ps.
 
 A session with FF alone and scan_en held at 0, as sign-off's functional mode holds it, found -21.9 ps of hold on four
@@ -129,7 +129,7 @@ and 2.47% (17.3 mV) on VSS at FFT bank 5, against 1.91% and 3.02% in run signoff
     drop/VDD  pass  2.0487 % (at most 3), 14.3 mV at wire11042 (288.198, 113.13)
     drop/VSS  pass  2.465 % (at most 3), 17.3 mV at u_fft_mem.u_bank_5.u_macro (351.064, 101.904)
 
-The same run passed slack in both modes at SS, TT and FF (36 of 36, worst setup +4.4 ps at SS on a path from an rx_
+The same run passed slack in both modes at SS, TT and FF (36 of 36, worst setup +4.4 ps at SS on a path from an ``rx_``
 capture register), the electrical checks, the clock-pin slew (30.5 ps at TT against 60) and hclk's port skew
 (41.9 ps at SS against 200).
 

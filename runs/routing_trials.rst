@@ -10,10 +10,10 @@ FFT banks turned (R90 and R270) around the short leg. Global routing had no over
 
 The turned banks' M4 pins lay off the tracks. Shifted onto them, the banks still gave about 1,490 violations, 1,440 of
 them M4 spacing against the banks' own supply pins, because the kit's M4 to M5 via is wider along the pin edge. The
-rx_ pins on the notch's edge gave 50 more (DRT-9950), since the router treats the notch as wide metal.
+``rx_`` pins on the notch's edge gave 50 more (DRT-9950), since the router treats the notch as wide metal.
 
 The fix (commit 78746e5) stands all eight FFT banks upright in columns that face a 20 um channel at the short leg's
-centre, puts every bank pin on an M4 track, and sets the rx_ pins 0.096 um inside the notch's edge.
+centre, puts every bank pin on an M4 track, and sets the ``rx_`` pins 0.096 um inside the notch's edge.
 
 route-trial-2 (commit 78746e5) routed the design without its FFT engine (38,141 synthesized cells) on that floorplan:
 

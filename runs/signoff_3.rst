@@ -10,34 +10,34 @@ started, so the layout is route-3's and the checks are those of f9dcb4d. The sig
 Verdict: ``SIGNOFF FAIL``, 24 checks passed. ``make signoff`` failed, with the scan shift simulation and the
 four-state check passing and one own check (the cell count) missing.
 
-==============  =======  ========================================================================================
-Check           Verdict  Detail
-==============  =======  ========================================================================================
-lock, size      pass
-design, bench   pass     11 runs; frame 1,170 cycles, latency 1,400, 218.8 outputs per 1,000 cycles
-coverage        pass     98.3% of lines, 97.6% of branches
-mutants         pass     26 of 30, and 19 of 20 in control logic
-equiv, rtl      pass     612 of 55,385 compare points of rtl rest on random cycles
-gatesim         pass     22 of 22
-structure       pass
-crossings       fail     the entry for a chain ending on an hclk flip-flop matched nothing (fixed after the run)
-placement       pass
-grid, macros    pass
-lvs             pass     metal and vias traced to the cells' pins; no device extraction on this kit
-drc             pass     166 of 828 windows; 79,389 markers in 14 rules that stock blocks break too
-routing         fail     no marker; the only failed item is the pending row, which covered nothing
-parasitics      pass
-electrical      pass
-slack           pass     36 of 36; worst setup +37.8 ps, worst hold +3.6 ps
-corners         pass
-power           pass     88.8 mW
-clocks          fail     port skew of dsp_clk 73.4 ps against 50 at SS; clock-pin slew passes
-ir              open     VSS 3.87% (27.1 mV) at FFT bank 5; VDD passes
-sdc, exceptions pass
-constrained     pass
-goals           pass
-record          fail     18 figures written to runs/signoff.csv; the only failed item is the pending row
-==============  =======  ========================================================================================
+===============  =======  =======================================================================================
+Check            Verdict  Detail
+===============  =======  =======================================================================================
+lock, size       pass
+design, bench    pass     11 runs; frame 1,170 cycles, latency 1,400, 218.8 outputs per 1,000 cycles
+coverage         pass     98.3% of lines, 97.6% of branches
+mutants          pass     26 of 30, and 19 of 20 in control logic
+equiv, rtl       pass     612 of 55,385 compare points of rtl rest on random cycles
+gatesim          pass     22 of 22
+structure        pass
+crossings        fail     the entry for a chain ending on an hclk flip-flop matched nothing (fixed after the run)
+placement        pass
+grid, macros     pass
+lvs              pass     metal and vias traced to the cells' pins; no device extraction on this kit
+drc              pass     166 of 828 windows; 79,389 markers in 14 rules that stock blocks break too
+routing          fail     no marker; the only failed item is the pending row, which covered nothing
+parasitics       pass
+electrical       pass
+slack            pass     36 of 36; worst setup +37.8 ps, worst hold +3.6 ps
+corners          pass
+power            pass     88.8 mW
+clocks           fail     port skew of dsp_clk 73.4 ps against 50 at SS; clock-pin slew passes
+ir               open     VSS 3.87% (27.1 mV) at FFT bank 5; VDD passes
+sdc, exceptions  pass
+constrained      pass
+goals            pass
+record           fail     18 figures written to runs/signoff.csv; the only failed item is the pending row
+===============  =======  =======================================================================================
 
 Excerpt::
 

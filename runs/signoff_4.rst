@@ -33,7 +33,7 @@ Excerpt::
 Twelve straps a column took the VSS drop from 27.1 mV to 21.2 mV and VDD from 17.2 mV to 13.3 mV, so the M7 straps
 carry most of the drop. VSS misses the limit of 21 mV by 0.2 mV at FFT bank 5.
 
-Moving the SRAM clock buffers did not cure the port skew. The latest port registers are now the rx_ capture registers
+Moving the SRAM clock buffers did not cure the port skew. The latest port registers are now the ``rx_`` capture registers
 by the notch (0.570 ns) against a mean of 0.494 ns, so the spread lies in how the tree reaches the port registers at
 the two ends of the die, not in the SRAM buffers alone. The port registers need a balance of their own in the tree.
 

@@ -10,34 +10,34 @@ Verdict: ``SIGNOFF OPEN``, 27 checks passed, with the port skew of dsp_clk open 
 fails, because only ``SIGNOFF PASS`` counts. The own checks, the scan shift simulation and the four-state reset check
 passed. runs/signoff.csv holds the 31 figures that the run recorded.
 
-==============  =======  ========================================================================================
-Check           Verdict  Detail
-==============  =======  ========================================================================================
-lock, size      pass
-design, bench   pass     12 runs; frame 1,170 cycles, latency 1,400, 218.8 outputs per 1,000 cycles
-coverage        pass     98.3% of lines, 97.6% of branches
-mutants         pass     26 of 30, and 19 of 20 in control logic
-equiv, rtl      pass     609 of 55,385 compare points of rtl rest on random cycles
-gatesim         pass     24 of 24
-structure       pass
-crossings       pass     5 of 5
-placement       pass     114,236 placed cells, taps within 12.4 um
-grid, macros    pass
-lvs             pass     metal and vias traced to the cells' pins; no device extraction on this kit
-drc             pass     166 of 828 windows; 87,850 markers in 14 rules that stock blocks break too
-routing         pass     no marker, no open or short, nothing above M7
-parasitics      pass
-electrical      pass     13 of 13
-slack           pass     36 of 36; worst setup +4.9 ps at SS, worst hold +14.1 ps at FF
-corners         pass
-power           pass     89.4 mW
-ir              pass     VSS 2.47% (17.3 mV) at FFT bank 5, VDD 2.05% (14.3 mV)
-clocks          open     port skew of dsp_clk 78.5 ps at SS and 52.6 ps at TT against 50; 38.7 ps at FF
-sdc, exceptions pass
-constrained     pass
-goals           pass     4 of 4, die_area_um2 80,741 against 80,742
-record          N/A      figures written, not compared
-==============  =======  ========================================================================================
+===============  =======  =======================================================================================
+Check            Verdict  Detail
+===============  =======  =======================================================================================
+lock, size       pass
+design, bench    pass     12 runs; frame 1,170 cycles, latency 1,400, 218.8 outputs per 1,000 cycles
+coverage         pass     98.3% of lines, 97.6% of branches
+mutants          pass     26 of 30, and 19 of 20 in control logic
+equiv, rtl       pass     609 of 55,385 compare points of rtl rest on random cycles
+gatesim          pass     24 of 24
+structure        pass
+crossings        pass     5 of 5
+placement        pass     114,236 placed cells, taps within 12.4 um
+grid, macros     pass
+lvs              pass     metal and vias traced to the cells' pins; no device extraction on this kit
+drc              pass     166 of 828 windows; 87,850 markers in 14 rules that stock blocks break too
+routing          pass     no marker, no open or short, nothing above M7
+parasitics       pass
+electrical       pass     13 of 13
+slack            pass     36 of 36; worst setup +4.9 ps at SS, worst hold +14.1 ps at FF
+corners          pass
+power            pass     89.4 mW
+ir               pass     VSS 2.47% (17.3 mV) at FFT bank 5, VDD 2.05% (14.3 mV)
+clocks           open     port skew of dsp_clk 78.5 ps at SS and 52.6 ps at TT against 50; 38.7 ps at FF
+sdc, exceptions  pass
+constrained      pass
+goals            pass     4 of 4, die_area_um2 80,741 against 80,742
+record           N/A      figures written, not compared
+===============  =======  =======================================================================================
 
 Excerpt::
 
@@ -88,7 +88,7 @@ mean that the estimated wires give after the tree and the routed tree arrives ab
 attempt that missed (after moving the SRAM clock buffers in routes 3 and 4), so the item stays in ``signoff/pending``
 with signoff-3's 73.4 ps as its best figure. An eleventh trial of route-5, which aimed the groups 80 ps past the
 estimated mean, read 24.9 ps at SS in the own report, but hold repair put buffers on 152 FFT read paths there, so it
-was not taken. The worst setup fell to +4.9 ps, on a path from an rx_ capture register that carries 16 hold buffers.
+was not taken. The worst setup fell to +4.9 ps, on a path from an ``rx_`` capture register that carries 16 hold buffers.
 
 Not run: the release bars (``signoff run --release``). They compare a run with the record, so they need a whole run of
 their own after this one, about two hours on this machine, and the open port skew fails them in any case.
