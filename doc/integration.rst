@@ -253,8 +253,8 @@ Not run
 
 - No top was routed, so the check shows that the pins lie on the edges, not that a router reaches them through the
   abstract's obstructions, which cover the pins' own layers up to the edge.
-- The release bars (``signoff run --release``) were not run on the views. Run signoff-5 judged the layout behind them
-  and left the port skew of dsp_clk open.
+- The release bars (``signoff run --release``) gave no verdict: their run ended unfinished. Run signoff-5 judged the
+  layout behind the views and left the port skew of dsp_clk open.
 - Flat timing of a top with the block's netlist and SPEF was not run, so the models were compared with the block
   alone, not with a flat top.
 - The receive block's own abstract was not at hand, so the stand-in has the notch's size and no pins.

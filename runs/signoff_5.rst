@@ -90,8 +90,10 @@ with signoff-3's 73.4 ps as its best figure. An eleventh trial of route-5, which
 estimated mean, read 24.9 ps at SS in the own report, but hold repair put buffers on 152 FFT read paths there, so it
 was not taken. The worst setup fell to +4.9 ps, on a path from an ``rx_`` capture register that carries 16 hold buffers.
 
-Not run: the release bars (``signoff run --release``). They compare a run with the record, so they need a whole run of
-their own after this one, about two hours on this machine, and the open port skew fails them in any case.
+The release bars (``signoff run --release``) compare a run with the record, so they need a whole run of their own after
+this one. That run started on the same build and had passed 20 checks (slack 36 of 36, ir, equivalence, gate-level
+simulation, LVS and coverage among them) and failed none after 4,020 s, when the session ended before it reached the
+clocks, routing, DRC and mutants. It gave no verdict. With the port skew open it cannot pass.
 
 .. image:: images/signoff_5.png
    :width: 600
