@@ -10,6 +10,9 @@ KIT_DIR ?= $(BUILD_DIR)/kit
 
 # layout runs in the place-and-route tool; pictures and checks in the open tools
 PNR ?= laypnr
+# sourced where the flow sets up estimates on placed wires, so that they forecast the extraction
+PNR_ESTIMATE_HOOK ?= tools/estimate_rules.tcl
+export PNR_ESTIMATE_HOOK
 OPENROAD ?= openroad
 SYNTH_DIR ?= $(BUILD_DIR)/synth
 EQCHECK_DIR ?= $(BUILD_DIR)/eqcheck
