@@ -62,7 +62,7 @@ $(eval $(call pnr_stage,3_5_place_timing,3_4_detail_place,$(LIB_FILES) $(RC_TCL)
 FAST_LIB_FILES ?= $(subst _SS_,_FF_,$(LIB_FILES))
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 export FAST_LIB_FILES RCX_RULES
-TIMED_INPUTS = $(LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(FUNC_SDC) flow/closure.tcl
+TIMED_INPUTS = $(LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(FUNC_SDC) flow/closure.tcl $(PNR_ESTIMATE_HOOK)
 $(FAST_LIB_FILES) $(RCX_RULES): $(KIT_STAMP)
 
 $(eval $(call pnr_stage,4_1_cts,3_4_detail_place,$(TIMED_INPUTS)))
@@ -72,6 +72,7 @@ $(eval $(call pnr_stage,5_2_detail_route,5_1_global_route,$(TIMED_INPUTS) $(RCX_
 $(eval $(call pnr_stage,6_1_final,5_2_detail_route,$(TIMED_INPUTS) $(RCX_RULES)))
 $(eval $(call pnr_stage,6_2_fast_hold,6_1_final,$(TIMED_INPUTS) $(RCX_RULES)))
 $(eval $(call pnr_stage,7_eco,6_2_fast_hold,$(TIMED_INPUTS) $(RCX_RULES)))
+$(eval $(call pnr_stage,7_2_eco_fast_hold,7_eco,$(TIMED_INPUTS) $(RCX_RULES)))
 
 floorplan: $(PNR_DIR)/2_1_floorplan.done
 pins: $(PNR_DIR)/2_2_pins.done
@@ -90,7 +91,7 @@ place_timing: $(PNR_DIR)/3_5_place_timing.done | $(PNR_DIR)/reports
 cts: $(PNR_DIR)/4_2_cts_repair.done
 route: $(PNR_DIR)/5_2_detail_route.done
 final: $(PNR_DIR)/6_1_final.done
-eco: $(PNR_DIR)/7_eco.done
+eco: $(PNR_DIR)/7_2_eco_fast_hold.done
 
 # the GDS is streamed from the final DEF, which the ECO stage writes again
 $(PNR_DIR)/final.def: | $(PNR_DIR)/6_1_final.done
@@ -120,7 +121,7 @@ place_image: $(PNR_DIR)/3_4_detail_place.done | $(PNR_DIR)/reports
 
 # picture of the routed design for its run record, cut to 1,000 pixels and 64 colours
 ROUTE_IMAGE ?= $(PNR_DIR)/reports/final_small.png
-route_image: $(PNR_DIR)/7_eco.done | $(PNR_DIR)/reports
+route_image: $(PNR_DIR)/7_2_eco_fast_hold.done | $(PNR_DIR)/reports
 	$(MAKE) place_image IMAGE_DEF=$(PNR_DIR)/final.def IMAGE_PNG=$(PNR_DIR)/reports/final.png IMAGE_WIDTH=2000
 	convert $(PNR_DIR)/reports/final.png -resize 1000x -colors 64 $(ROUTE_IMAGE)
 
@@ -161,6 +162,46 @@ hold_classes: | $(PNR_DIR)/reports
 	    $(PNR) -exit scripts/hold/hold_classes.tcl > $(PNR_DIR)/logs/hold_classes_$${mode}_$$corner.log 2>&1 & \
 	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	cat $(PNR_DIR)/reports/hold_classes_*.rpt; exit $$failed
+
+# arrivals along the dsp_clk tree, level by level, on the tree stage's estimated wires and on the routed layout's
+# extraction, at SS and FF, joined into one table; TREE_RULES= estimates from the LEF, as the flow did before it
+# read the extraction rules
+TREE_ESTIMATE_DB ?= $(PNR_DIR)/4_1_cts.odb
+TREE_RULES ?= $(RCX_RULES)
+TREE_REPORT ?= $(PNR_DIR)/reports/tree_correlation.rpt
+.PHONY: tree_correlation
+tree_correlation: | $(PNR_DIR)/reports
+	$(call tool_required,PNR)
+	@for run in estimated:SS estimated:FF routed:SS routed:FF; do \
+	  source=$${run%%:*}; corner=$${run#*:}; \
+	  case $$corner in SS) libs="$(REPORT_LIB_FILES_SS)" ;; *) libs="$(REPORT_LIB_FILES_FF)" ;; esac; \
+	  case $$source in estimated) db=$(TREE_ESTIMATE_DB); spef= ;; *) db=$(REPORT_DB); spef=$(REPORT_SPEF) ;; esac; \
+	  TREE_DB=$$db TREE_SPEF=$$spef TREE_RULES=$(TREE_RULES) TREE_CORNER=$$corner TREE_LIBS="$$libs" \
+	    TREE_SDC=$(FUNC_SDC) TREE_REPORT=$(PNR_DIR)/reports/tree_$${source}_$$corner.tsv \
+	    $(PNR) -exit scripts/clocks/tree_correlation.tcl > $(PNR_DIR)/logs/tree_$${source}_$$corner.log 2>&1 & \
+	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	[ $$failed -eq 0 ] || { tail -5 $(PNR_DIR)/logs/tree_*.log; exit 1; }; \
+	$(PYTHON) scripts/clocks/tree_correlation.py $(PNR_DIR)/reports/tree_estimated_SS.tsv \
+	  $(PNR_DIR)/reports/tree_routed_SS.tsv $(PNR_DIR)/reports/tree_estimated_FF.tsv \
+	  $(PNR_DIR)/reports/tree_routed_FF.tsv | tee $(TREE_REPORT)
+
+# the ten worst setup paths at SS in each mode on the routed layout, each with its cell and hold-buffer count, and
+# the whole report of each path under SETUP_MARGIN_PS
+SETUP_PATHS ?= 10
+SETUP_MARGIN_PS ?= 15
+.PHONY: worst_setup
+worst_setup: | $(PNR_DIR)/reports
+	$(call tool_required,PNR)
+	@for mode in func shift; do \
+	  rm -f $(PNR_DIR)/reports/worst_setup_$$mode.rpt.paths; \
+	  SETUP_DB=$(REPORT_DB) SETUP_SPEF=$(REPORT_SPEF) SETUP_MODE=$$mode SETUP_CORNER=SS \
+	    SETUP_LIBS="$(REPORT_LIB_FILES_SS)" SETUP_SDC=constraints/$$mode.sdc SETUP_PATHS=$(SETUP_PATHS) \
+	    SETUP_MARGIN=$(SETUP_MARGIN_PS) SETUP_HOLD_NAMES='$(HOLD_BUFFER_NAMES)' \
+	    SETUP_REPORT=$(PNR_DIR)/reports/worst_setup_$$mode.rpt \
+	    $(PNR) -exit scripts/timing/worst_setup.tcl > $(PNR_DIR)/logs/worst_setup_$$mode.log 2>&1 & \
+	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	[ $$failed -eq 0 ] || { tail -5 $(PNR_DIR)/logs/worst_setup_*.log; exit 1; }; \
+	cat $(PNR_DIR)/reports/worst_setup_func.rpt $(PNR_DIR)/reports/worst_setup_shift.rpt
 
 clean_pnr:
 	rm -rf $(PNR_DIR)
@@ -292,7 +333,7 @@ $(VIEW_SDC): $(FUNC_SDC) | $(PNR_DIR)/logs
 
 # $(1) stage, $(2) script, $(3) Liberty files, $(4) constraints, $(5) corner, $(6) mode
 define view_stage
-$(PNR_DIR)/$(1).sum: FORCE $(PNR_DIR)/7_eco.done $(3) $(4) $(RC_TCL) $(RCX_RULES) | $(PNR_DIR)/logs
+$(PNR_DIR)/$(1).sum: FORCE $(PNR_DIR)/7_2_eco_fast_hold.done $(3) $(4) $(RC_TCL) $(RCX_RULES) | $(PNR_DIR)/logs
 	@sha256sum $(FLOW_COMMON) flow/$(2).tcl flow/port_timing.tcl $(PNR_DIR)/final.odb $(3) $(4) $(RC_TCL) \
 	  $(RCX_RULES) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -412,3 +453,6 @@ signoff:
 	if [ $$failed -ne 0 ]; then echo "make signoff: FAIL (SIGNOFF OPEN counts as not passed)"; \
 	else echo "make signoff: PASS"; fi; \
 	exit $$failed
+
+print-%:
+	@echo '$($*)'

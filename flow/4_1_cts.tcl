@@ -188,9 +188,18 @@ estimate_parasitics -placement
 # which the port budgets count. An SRAM aims at its launching registers' mean less a lead: at the registers' depth,
 # 4,779 hold buffers stood on the SRAMs' 1,420 inputs, because their 55 ps of derated hold time does not shrink at
 # the fast corner, while the SRAM input paths had over 290 ps of setup slack to spare.
-set register_mean [mean [lmap pin [get_pins [all_registers -clock [get_clocks dsp_clk] -clock_pins]] \
-  {get_property $pin arrival_max_rise}]]
-puts [format "dsp_clk registers: mean late arrival %.1f ps at the slow corner" $register_mean]
+proc register_mean {} {
+  set arrivals {}
+  foreach pin [get_pins [all_registers -clock [get_clocks dsp_clk] -clock_pins]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  return [mean $arrivals]
+}
+set register_mean [register_mean]
+puts [format "dsp_clk registers: mean late arrival %.1f ps at the slow corner, as the tree was built" $register_mean]
 
 set groups {}
 foreach entry $macro_clocks {
@@ -278,6 +287,24 @@ proc hang_at {group level} {
   $head setPlacementStatus PLACED
 }
 
+# The tree's long wires get buffers, and the groups hang on it, after the tree is built, and the first of these
+# put the registers' mean 160 ps later (route-5). A port group therefore aims at the mean as the tree stands, taken
+# again before each choice of level, a little ahead of it, so that the trims after routing only ever add delay.
+proc refresh_port_aims {} {
+  set mean [register_mean]
+  set aim [expr {$mean - $::port_aim_lead}]
+  set refreshed {}
+  foreach group $::hung {
+    if {[lindex $group 4] eq "port"} {
+      lset group 3 $aim
+    }
+    lappend refreshed $group
+  }
+  set ::hung $refreshed
+  puts [format "dsp_clk registers: mean late arrival %.1f ps at the slow corner; port groups aim at %.1f ps" $mean $aim]
+  return $mean
+}
+
 proc group_late {group} {
   set late {}
   foreach iterm [[lindex $group 2] getITerms] {
@@ -322,6 +349,7 @@ check_placement -verbose
 
 # level of each group from its trial at the leaf's depth
 estimate_parasitics -placement
+refresh_port_aims
 set levels {}
 foreach group $hung {
   lassign $group name buffer group_net aim kind path head
@@ -349,6 +377,7 @@ estimate_parasitics -placement
 # registers too early, and their hold repair then costs more than the SRAM inputs' did.
 lassign $group_aim_window below_aim above_aim
 for {set round 0} {$round < $group_rounds} {incr round} {
+  refresh_port_aims
   set moved 0
   foreach group $hung index [lsearch -all $hung *] {
     lassign $group name buffer group_net aim kind path head
@@ -375,8 +404,8 @@ for {set round 0} {$round < $group_rounds} {incr round} {
 detailed_placement
 check_placement -verbose
 
-# The port groups come out at different depths, so the earliest gets a delay buffer ahead of it, one at a time,
-# until every group lies within half a buffer's delay of the latest at the slow corner.
+# The port groups come out at different depths, so each group more than half a trim buffer's delay ahead of its
+# aim at the slow corner gets a trim buffer ahead of its buffer, round by round, until none is.
 proc group_arrivals {group} {
   set late {}
   set early {}
@@ -395,46 +424,37 @@ proc spread {values} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
-set port_hung [lsearch -all -inline -index 4 $hung port]
-proc port_times {} {
+estimate_parasitics -placement
+set register_mean [refresh_port_aims]
+set trim_step [lindex $port_trim_step 0]
+for {set trims 0} {$trims < $port_trim_limit} {incr trims} {
+  set inserted 0
   set lates {}
-  set earlies {}
-  foreach group $::port_hung {
+  foreach group $hung {
+    lassign $group name buffer net aim kind
+    if {$kind ne "port"} {
+      continue
+    }
     lassign [group_arrivals $group] late early
     lappend lates $late
-    lappend earlies $early
-  }
-  return [list $lates $earlies]
-}
-
-estimate_parasitics -placement
-lassign [port_times] lates earlies
-puts [format "port groups: %.1f ps apart at the slow corner, %.1f ps at the fast one, before the trim" \
-  [spread $lates] [spread $earlies]]
-set trim_step $port_trim_step
-for {set trims 0} {$trims < $port_trim_limit} {incr trims} {
-  set earliest 0
-  for {set index 1} {$index < [llength $lates]} {incr index} {
-    if {[lindex $lates $index] < [lindex $lates $earliest]} {
-      set earliest $index
+    if {$late >= $aim - $trim_step / 2.0} {
+      continue
     }
+    set box [$buffer getBBox]
+    insert_buffer -buffer_cell $port_trim_buffer -load_pins [get_pins [$buffer getName]/A] \
+      -buffer_name clock_port_trim -net_name clock_port_trim \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    incr inserted
   }
-  set before [lindex $lates $earliest]
-  if {[tcl::mathfunc::max {*}$lates] - $before < $trim_step / 2.0} {
+  puts [format "port groups: %.1f ps apart at the slow corner, %d trims added" [spread $lates] $inserted]
+  if {$inserted == 0} {
     break
   }
-  set buffer [lindex $port_hung $earliest 1]
-  set box [$buffer getBBox]
-  insert_buffer -buffer_cell $port_trim_buffer -load_pins [get_pins [$buffer getName]/A] \
-    -buffer_name clock_port_trim -net_name clock_port_trim \
-    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   detailed_placement
   estimate_parasitics -placement
-  lassign [port_times] lates earlies
-  set trim_step [expr {max([lindex $lates $earliest] - $before, 1.0)}]
-  puts [format "port groups: trim ahead of %s adds %.1f ps, %.1f ps apart at the slow corner, %.1f ps at the fast one" \
-    [$buffer getName] $trim_step [spread $lates] [spread $earlies]]
 }
+set register_mean [register_mean]
+puts [format "dsp_clk registers: mean late arrival %.1f ps at the slow corner after the groups and trims" $register_mean]
 
 foreach group $hung {
   lassign $group name buffer net aim kind

@@ -26,18 +26,46 @@ set before [layout_snapshot]
 remove_fillers
 global_route -start_incremental
 
-# The port groups of dsp_clk were levelled on estimated wires after the tree, and routed wires move them apart
-# again, so each group behind the latest at the slow corner gets as many trim buffers ahead of its buffer as the gap
-# holds.
-proc group_late {net} {
-  set late {}
+# Sign-off measures each port register's clock against the mean arrival of all the clock's registers, midway between
+# early and late, at each corner. The port groups of dsp_clk were placed a little ahead of that mean on estimated
+# wires after the tree, so each group now gets as many trim buffers ahead of its buffer as bring it nearest the mean
+# at both corners loaded here, or loses trims from the tree stage where it came out past it. The derates scale early
+# and late alike, so the slow corner's late arrivals and the fast corner's early ones stand for the midpoints.
+proc pin_times {pin} {
+  set pin [get_pins $pin]
+  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+proc group_times {net} {
+  set slow {}
+  set fast {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend late [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      lassign [pin_times [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] late early
+      lappend slow $late
+      lappend fast $early
     }
   }
-  return [expr {[tcl::mathop::+ {*}$late] / double([llength $late])}]
+  return [list [expr {[tcl::mathop::+ {*}$slow] / double([llength $slow])}] \
+    [expr {[tcl::mathop::+ {*}$fast] / double([llength $fast])}]]
 }
+
+set slow_sum 0.0
+set fast_sum 0.0
+set count 0
+foreach pin [get_pins [all_registers -clock [get_clocks dsp_clk] -clock_pins]] {
+  lassign [pin_times [get_full_name $pin]] late early
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  set slow_sum [expr {$slow_sum + $late}]
+  set fast_sum [expr {$fast_sum + $early}]
+  incr count
+}
+set slow_mean [expr {$slow_sum / $count}]
+set fast_mean [expr {$fast_sum / $count}]
+puts [format "dsp_clk registers: %d, mean %.1f ps late at the slow corner, %.1f ps early at the fast one" $count \
+  $slow_mean $fast_mean]
 
 set port_buffers {}
 foreach inst [$block getInsts] {
@@ -48,18 +76,53 @@ foreach inst [$block getInsts] {
 if {[llength $port_buffers] == 0} {
   fail "no port group buffers in the routed design"
 }
-set lates {}
+lassign $port_trim_step slow_step fast_step
+set dbu [$block getDbUnitsPerMicron]
 foreach buffer $port_buffers {
-  lappend lates [group_late [[$buffer findITerm Y] getNet]]
-}
-set latest [tcl::mathfunc::max {*}$lates]
-foreach buffer $port_buffers late $lates {
-  set trims [expr {int(round(($latest - $late) / $port_trim_step))}]
-  puts [format "%-26s %6.1f ps at the slow corner, %.1f ps before the latest, %d trim buffers" [$buffer getName] \
-    $late [expr {$latest - $late}] $trims]
+  lassign [group_times [[$buffer findITerm Y] getNet]] slow fast
+  set slow_gap [expr {$slow_mean - $slow}]
+  set fast_gap [expr {$fast_mean - $fast}]
+  # trims from the tree stage right ahead of the buffer, which can go
+  set removable {}
+  set input [$buffer findITerm A]
+  while 1 {
+    set driver {}
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match clock_port_trim* [$driver getName]] \
+        || [llength [[$input getNet] getITerms]] != 2} {
+      break
+    }
+    lappend removable $driver
+    set input [$driver findITerm A]
+  }
+  set best 0
+  set best_error {}
+  for {set trims [expr {-[llength $removable]}]} {$trims <= $port_trim_limit} {incr trims} {
+    set error [expr {max(abs($slow_gap - $trims * $slow_step), abs($fast_gap - $trims * $fast_step))}]
+    if {$best_error eq {} || $error < $best_error - 0.01} {
+      set best $trims
+      set best_error $error
+    }
+  }
+  puts [format "%-26s %+6.1f ps from the mean at the slow corner, %+6.1f at the fast one, %+d trim buffers" \
+    [$buffer getName] [expr {-$slow_gap}] [expr {-$fast_gap}] $best]
+  for {set trim 0} {$trim < -$best} {incr trim} {
+    # the trim next to the buffer goes, and the buffer takes its input net
+    set trim_cell [lindex $removable $trim]
+    set out_net [[$trim_cell findITerm Y] getNet]
+    set in_net [[$trim_cell findITerm A] getNet]
+    set input [$buffer findITerm A]
+    $input disconnect
+    odb::dbInst_destroy $trim_cell
+    odb::dbNet_destroy $out_net
+    $input connect $in_net
+  }
   set box [$buffer getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  for {set trim 0} {$trim < $trims} {incr trim} {
+  for {set trim 0} {$trim < $best} {incr trim} {
     insert_buffer -buffer_cell $port_trim_buffer -load_pins [get_pins [$buffer getName]/A] \
       -buffer_name clock_port_trim -net_name clock_port_trim \
       -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]

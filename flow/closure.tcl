@@ -17,9 +17,21 @@ proc read_tree_constraints {} {
   read_constraints $::env(FUNC_SDC)
 }
 
+proc estimate_from_rules {} {
+  if {![info exists ::env(PNR_ESTIMATE_HOOK)] || $::env(PNR_ESTIMATE_HOOK) eq ""} {
+    fail "PNR_ESTIMATE_HOOK is not set: tools/tools.mk names the hook that gives the estimates the extraction rules"
+  }
+  set ::estimate_rules_file $::env(RCX_RULES)
+  source $::env(PNR_ESTIMATE_HOOK)
+}
+
 proc set_wires_and_cells {} {
   source $::env(RC_TCL)
-  set_wire_rc -clock -layer $::clock_wire_layer
+  # Estimates on placed wires forecast the extraction from its rules, which the place-and-route tool takes through
+  # the hook that PNR_ESTIMATE_HOOK names. Without them the estimate took its values from the LEF, set_wire_rc for
+  # clock nets had no effect on it, and the dsp_clk registers' mean arrival read 686 ps at SS after the tree against
+  # 646 ps on the routed layout (route-5). With the rules it read 647 ps.
+  estimate_from_rules
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_dont_use $::dont_use_cells
 
@@ -27,6 +39,22 @@ proc set_wires_and_cells {} {
   # both modes, so its own paths stay untimed here.
   unset_case_analysis [get_ports $::scan_enable_port]
   set_false_path -from [get_ports $::scan_enable_port]
+
+  # The port budgets count from the register whose clock arrival lies nearest the mean (-reference_pin). With both
+  # corners in one session, that register's latency at the fast corner is the slow corner's, so hold at the ports
+  # read hundreds of ps wrong, and repair put 293 hold buffers on the ch_ outputs that sign-off, one corner a
+  # session, does not ask for. These sessions leave the ports' hold alone; the fast corner's own sessions
+  # (fast_hold_stage) time and repair it as sign-off does.
+  if {[llength $::corners] > 1} {
+    set data_inputs {}
+    foreach port [all_inputs] {
+      if {[get_full_name $port] ni $::clock_ports} {
+        lappend data_inputs $port
+      }
+    }
+    set_false_path -hold -from $data_inputs
+    set_false_path -hold -to [all_outputs]
+  }
 }
 
 # setup and hold at each corner, in ps
@@ -222,4 +250,32 @@ proc legalize_and_reroute {before stage} {
   global_route -end_incremental
   detailed_route -output_drc $::pnr_dir/reports/${stage}_route_drc.rpt -droute_end_iter $::route_end_iteration \
     -or_seed $::route_seed -verbose 1
+}
+
+# Hold at the fast corner alone, with the scan enable at 0 as sign-off holds it in the functional mode: with it free,
+# the timer read the D-pin hold of the FFT lanes' MAC registers 36 ps better, and -21.9 ps stayed at FF. One corner a
+# session also gives the port budgets' reference register its own latency, so the ports' hold is timed here.
+proc fast_hold_stage {from stage} {
+  set ::corners {fast}
+  read_db $::pnr_dir/$from.odb
+  define_corners fast
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  set_thread_count $::route_threads
+  read_tree_constraints
+  set_wires_and_cells
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  report_corner_timing ${stage}_before
+
+  set before [layout_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::eco_hold_margin
+  legalize_and_reroute $before $stage
+
+  filler_placement $::fill_cells
+  check_placement -verbose
+  finish_layout $stage
 }

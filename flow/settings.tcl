@@ -127,7 +127,7 @@ set place_seed 1
 set report_path_count 10
 
 # clock tree
-set clock_wire_layer M5
+set clock_ports {dsp_clk hclk}
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_leaf_buffer BUFx4_ASAP7_75t_R
@@ -142,8 +142,11 @@ set port_branch_span 40
 set port_branch_buffer BUFx8_ASAP7_75t_R
 set port_trim_buffer BUFx2_ASAP7_75t_R
 set port_trim_limit 16
-# delay of one trim buffer and its wire at the slow corner, in ps, as measured after the tree
-set port_trim_step 24
+# delay of one trim buffer and its wire at the slow and the fast corner, in ps, as measured after the tree
+set port_trim_step {24 14}
+# how far ahead of the registers' mean the port groups aim after the tree, in ps at the slow corner, so that the
+# trims on routed wires only ever add delay
+set port_aim_lead 10
 # how far ahead of its launching registers an SRAM is clocked, how far ahead of and past its aim a sink group may
 # come, in ps at the slow corner, and the rounds that may move a group a level
 set sram_clock_lead 60
