@@ -194,15 +194,19 @@ the 25 ``rx_`` capture registers by the notch, the 41 ``ch_`` output registers o
 each of the eight scan chains, which count among the scan_in ports' registers. In one tree they came out 76 ps apart
 at SS (run signoff-4). They are split into groups of at most 14 registers spanning at most 40 um of their edge, and
 each chain's first flip-flop forms a group of its own. A group's buffer stands at the group and is driven by a feed
-buffer beside a tree buffer, at the level whose arrival comes nearest the mean arrival of all dsp_clk registers. The
-groups that arrive early then get trim buffers (BUFx2, about 24 ps each at SS) ahead of their buffers, once after the
-tree on estimated wires and again in the ECO stage on the routed ones, until every group lies within half a trim of
-the latest. Each chain starts at its first flip-flop on an ungated clock, so that this flip-flop can join a group.
-The groups then lie within 14 ps of each other at SS, but the routed tree reaches its registers about 80 ps later than
-the wires estimated after the tree say, while the groups' short wires come out as estimated, so the groups sit about
-78 ps ahead of the registers' mean at SS (run route-5).
+buffer beside a tree buffer, at the level whose arrival comes nearest a point 10 ps ahead of the mean arrival of all
+dsp_clk registers. That mean is taken again before each choice of level, because the repair of the tree's long wires
+after it is built moves it about 100 ps later (run route-6), and the estimates on placed wires forecast the
+extraction, so that the routed mean lands within 4 ps of the estimated one. Groups more than half a trim ahead of
+their aim then get trim buffers (BUFx2, about 24 ps each at SS) ahead of their buffers. On the routed wires the ECO
+stage gives each group the number of trims that brings it nearest the mean of all dsp_clk registers at SS and FF, or
+takes back trims of the tree stage, and leaves the rest of the tree alone. Each chain starts at its first flip-flop on
+an ungated clock, so that this flip-flop can join a group. In run route-6 the port registers lay within 21.0, 14.5 and
+11.1 ps of the registers' mean at SS, TT and FF (own report).
 
 Each SRAM's clock pin gets its own buffer too, at the tree level whose arrival is 60 ps ahead of the mean of the
 registers that launch into the SRAM, within 40 ps ahead of that aim and 10 ps past it. At the registers' depth the
 SRAM inputs took 4,779 hold buffers (run route-4), because the macros' 55 ps of derated hold time does not shrink at
-FF, while their input paths had over 290 ps of setup slack at SS.
+FF, while their input paths had over 290 ps of setup slack at SS. The launching registers' mean is taken as the tree
+is built, before the repair of its long wires, so on the routed layout of run route-6 the SRAMs' clocks arrive 94.5 ps
+ahead of the mean of all dsp_clk registers at SS and 44.2 ps at FF.

@@ -4,8 +4,8 @@ Integration
 Colobus-CHNL is handed to payload integration as a hardened block on the seven-layer stack, M1 to M7. The payload
 places sixteen copies, each with a JESD204C receive block in the notch of its L. ``make views`` writes every view
 into ``build/views/``, and ``make integration-check`` reads that folder alone in a fresh OpenROAD session, as a new
-user would. Its figures come from run signoff-5, in which a clean checkout of commit 809f893 built the design and the
-views and sign-off then judged them, unless a figure names another run.
+user would. Its figures come from run signoff-6, in which a clean checkout of commit 6711b29 (release 1.1) built the design
+and the views and sign-off then judged them, unless a figure names another run.
 
 Views
 -----
@@ -34,10 +34,10 @@ to the rest of the platform. The integrator rebuilds it from its own installed p
 ``kit_command.txt``. Without the OVERLAP layer, OpenROAD drops the abstract's outline with only a warning (ODB-0176)
 and takes the whole bounding box as the block.
 
-``make views`` runs the stack checks on the folder's own files. Run signoff-5 passed both::
+``make views`` runs the stack checks on the folder's own files. Run signoff-6 passed both::
 
     check_stack: PASS: 9 files under build/views/kit name no layer above M7
-    stack_shapes: PASS no shape on M8, M9, V7 or V8 in 1 GDS (1,130,107 shapes) and 2 LEF
+    stack_shapes: PASS no shape on M8, M9, V7 or V8 in 1 GDS (1,166,657 shapes) and 2 LEF
 
 Outline and keep-outs
 ---------------------
@@ -106,13 +106,14 @@ Bumps inside the L                     20 VDD and 19 VSS (generated source point
 Straps                                 M7, 0.544 um, 2 um pitch, 12 a column, 9 columns, and 3 VSS
                                        straps along the short leg's right edge
 Static drop limit of the block         3% of 0.7 V (21 mV) on each rail, measured from the M7 bump points
-Static drop                            VDD 2.05% (14.3 mV), VSS 2.47% (17.3 mV) at FFT bank 5
-Power                                  89.4 mW on the testbench's workload run (all 256 channels enabled)
+Static drop                            VDD 1.85% (12.9 mV), VSS 2.46% (17.2 mV) at FFT bank 5
+Power                                  88.99 mW at TT on the testbench's workload run (all 256 channels
+                                       enabled), mode func
 =====================================  ===================================================================
 
 The limit of 21 mV is the block's own share, from its bump points down to the cells. The drop of the top's bump
 distribution and of the package adds to it, so the payload's own budget must leave room for both. The block uses
-17.3 mV of its share on VSS and 14.3 mV on VDD. The SRAMs count in the drop at fixed figures of 2, 3 and 5 mW and in
+17.2 mV of its share on VSS and 12.9 mV on VDD. The SRAMs count in the drop at fixed figures of 2, 3 and 5 mW and in
 the power through their typical-only views, so both figures are estimates where the SRAMs take part.
 
 Clocks
@@ -123,25 +124,27 @@ as Liberty clock tree paths, which a timer counts only for a propagated clock, s
 the block's clock pins. The port budgets count from one register's clock pin near the mean arrival of all the
 clock's registers (the reference register, named in ``README.txt``).
 
-Insertion delay from run signoff-5's views, in ps, at zero input slew:
+Insertion delay from run signoff-6's views, in ps, at zero input slew:
 
 ======  ========  =========  =========  =============  ============  ============
 Corner  Clock     Tree min   Tree max   Reference      Reference     Mean of the
                                         early          late          registers
 ======  ========  =========  =========  =============  ============  ============
-SS      dsp_clk   417.1      693.3      536.9          616.0         563.3
-SS      hclk      239.8      329.2      267.0          306.1         283.9
-TT      dsp_clk   291.8      474.7      343.4          396.3         388.1
-TT      hclk      169.2      227.8      186.6          213.5         198.2
-FF      dsp_clk   221.2      351.8      262.1          301.7         289.2
-FF      hclk      128.9      170.6      141.1          161.2         149.6
+SS      dsp_clk   290.2      602.3      469.6          540.0         491.6
+SS      hclk      279.8      337.8      300.0          341.7         309.7
+TT      dsp_clk   197.0      412.4      319.0          366.6         336.9
+TT      hclk      196.5      237.0      209.5          238.4         216.6
+FF      dsp_clk   145.2      304.7      245.7          281.0         249.5
+FF      hclk      148.6      179.3      157.8          179.3         163.3
 ======  ========  =========  =========  =============  ============  ============
 
 The spread between tree min and max includes the SRAM and clock-gate branches. Sign-off holds the port registers
-within 50 ps of the mean arrival of all the clock's registers. hclk's lie within 41.9 ps at SS (limit 200 ps).
-dsp_clk's lie within 14 ps of each other but 78.5 ps ahead of the mean at SS, 52.6 ps at TT and 38.7 ps at FF, so that
-item stands open. A top that times the ports from the models sees this as the difference between the reference
-register's arrival and the port registers' own.
+within 50 ps of the mean arrival of all the clock's registers (midway between early and late, with the block's own
+wires; the table above is at zero input slew). In run signoff-6 dsp_clk's port registers lay within 18.4 ps of that
+mean at SS, 12.8 ps at TT and 9.9 ps at FF, and hclk's within 24.6, 16.7 and 12.3 ps (limit 200 ps). The worst setup
+slack of the block is +26.8 ps at SS and the worst hold slack +14.5 ps at FF (run signoff-6). A top that times the
+ports from the models sees the port registers' own distance from the reference register as the difference between
+the two.
 
 Port budgets, in ps, against the reference register's arrival:
 
@@ -162,8 +165,8 @@ dsp_rst_n                                        none      at most 1000 to
                                                            (set_max_delay)
 ===============================================  ========  ==================  ====================
 
-In the block's own timing of run signoff-5's views, the tightest port paths are the setup of ch_i[14] (29.7 ps at SS),
-the hold of hwdata[0] (18.8 ps at SS) and the hold of rx_i[10] (5.1 ps at FF).
+In the block's own timing of run signoff-6's views, the tightest port paths are the setup of ch_valid (180.3 ps at
+SS), the hold of rx_i[6] (44.6 ps at SS) and the hold of rx_q[10] (21.2 ps at TT, 21.5 ps at FF).
 
 Resets
 ------
@@ -192,7 +195,7 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop, in eight chains stitched by placement and balanced to within one flip-flop.
-Run signoff-5 shifted 17,873 scan flops in 6,897 cycles, so each chain holds 2,234 or 2,235 flops. Each chain starts at
+Run signoff-6 shifted 17,873 scan flops in 6,897 cycles, so each chain holds 2,234 or 2,235 flops. Each chain starts at
 a flip-flop on an ungated dsp_clk, whose clock sits with the port registers. scan_en selects
 the scan input of every flop, and test_mode holds every clock gate open. Both are low in the functional mode. In
 shift both are high, and dsp_clk and hclk run at 100 MHz in phase. A lockup latch (DLLx1) sits wherever a chain passes
@@ -217,8 +220,8 @@ The models leave out:
   is an estimate at SS and FF.
 
 The integration check measured how far the models differ from the block's own timing. It compared 640 port checks
-(setup and hold of 160 ports at SS and FF). The largest difference was 19.9 ps, with the model worse than the block on
-the hold of hresp at SS, and the model was at most 0.1 ps better than the block (setup of rx_i[4] at SS). The check
+(setup and hold of 160 ports at SS and FF). The largest difference was 20.1 ps, with the model worse than the block on
+the hold of hrdata[30] at SS, and the model was at most 0.1 ps better than the block (setup of scan_in[3] at SS). The check
 allows 10 ps better and 50 ps worse, because a model that reads a path better than the block would hide a miss at the
 top, while one that reads it worse only costs margin. The hclk outputs take most of the difference.
 
@@ -239,11 +242,11 @@ receive block (a placement blockage and an obstruction on M1 to M7). It fails wh
 
 Clock ports, and ports under set_max_delay or set_false_path, are not compared. ``make integration-check-case`` runs
 the same check on a copy of the views whose abstract closes the notch, and passes only if the check reports a miss.
-On run signoff-5's views the check passed, and failed on the copy::
+On run signoff-6's views the check passed, and failed on the copy::
 
     integration_check: PASS 2 outline rectangles, 179 signal pins (left 41 bottom 113 notch_vertical 25), supply
-    straps VDD 54 VSS 57; 640 port checks at SS and FF, largest difference -19.9 ps (hold of hresp at SS), most
-    optimistic +0.1 ps (setup of rx_i[4] at SS), limits +10 and -50 ps
+    straps VDD 54 VSS 57; 640 port checks at SS and FF, largest difference -20.1 ps (hold of hrdata[30] at SS), most
+    optimistic +0.1 ps (setup of scan_in[3] at SS), limits +10 and -50 ps
 
     outline rectangle (0.000, 0.000, 359.424, 224.640) covers the notch (233.712, 123.660, 359.424, 224.640)
     integration_check: FAIL 9 findings; 1 outline rectangles, ...
@@ -253,8 +256,8 @@ Not run
 
 - No top was routed, so the check shows that the pins lie on the edges, not that a router reaches them through the
   abstract's obstructions, which cover the pins' own layers up to the edge.
-- The release bars (``signoff run --release``) gave no verdict: their run ended unfinished. Run signoff-5 judged the
-  layout behind the views and left the port skew of dsp_clk open.
+- The release bars (``signoff run --release``) ran on the build of run signoff-6; their verdict is in that run's
+  record.
 - Flat timing of a top with the block's netlist and SPEF was not run, so the models were compared with the block
   alone, not with a flat top.
 - The receive block's own abstract was not at hand, so the stand-in has the notch's size and no pins.

@@ -207,7 +207,7 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      -
      - `Fifth routed design <route_5.rst>`_
    * - signoff-5
-     - 809f893 (v1.0), layout of route-5
+     - 809f893 (release 1.0), layout of route-5
      - whole run of make signoff from a clean checkout, with --record
      - +4.9
      - 0
@@ -217,3 +217,25 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      - 114,236
      - 17,009
      - `Fifth sign-off run <signoff_5.rst>`_
+   * - route-6
+     - 6711b29
+     - detailed route, hold at FF, ECO, hold at FF, GDS
+     - +18.9
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - 111,556
+     - 16,770
+     - `Sixth routed design <route_6.rst>`_
+   * - signoff-6
+     - 6711b29 (release 1.1), layout of route-6
+     - whole run of make signoff from a clean checkout, with --record
+     - +26.8
+     - 0
+     - +14.5
+     -
+     - 0 beyond stock
+     - 111,556
+     - 16,770
+     - `Sixth sign-off run <signoff_6.rst>`_

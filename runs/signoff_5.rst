@@ -1,7 +1,7 @@
 Fifth sign-off run
 ==================
 
-Run signoff-5 is the whole run of ``make signoff`` on release commit 809f893 (tag v1.0). A clean checkout with an empty
+Run signoff-5 is the whole run of ``make signoff`` on release commit 809f893 (release 1.0). A clean checkout with an empty
 build folder rebuilt the design from synthesis to GDS and the hand-off views (the layout of route-5, trial 10), then
 ran the sign-off command with ``--record`` and four cores, the project's own checks, the scan shift simulation and the
 four-state reset check. The sign-off command took 5,628 s.
