@@ -166,29 +166,29 @@ Setup margin
 ``make worst_setup``, the ten worst setup paths at SS in each mode on the routed layout, in ps (cells count the start
 and end registers):
 
-====  ======  =====  =====  ===================================================================================
-Mode  Slack   Cells  Holds  Path
-====  ======  =====  =====  ===================================================================================
-func  18.9    26     0      u_farrow.a_bin[0] -> u_bin_select.sel_bank[2]
-func  21.1    27     0      u_farrow.c_x2[1] -> u_farrow.u_horner.p_part3[20]
-func  22.4    26     0      u_fft_engine.item_pair[1] -> u_fft_engine.u_coeff.correction[12]
-func  23.4    20     0      u_wola.g_tap[0].operand[15] -> u_wola.g_tap[0].u_first_q.product_low[21]
-func  24.2    21     0      u_farrow.e_mu[9] -> u_farrow.u_horner.m2_high[26]
-func  24.4    26     0      u_fft_engine.item_pair[1] -> u_fft_engine.u_coeff.correction[13]
-func  24.7    22     0      u_wola.g_tap[2].operand[38] -> u_wola.g_tap[2].u_second_q.product_low[21]
-func  24.8    22     0      u_wola.g_tap[2].operand[38] -> u_wola.g_tap[2].u_second_q.product_low[20]
-func  24.8    20     0      u_farrow.d_mu[12] -> u_farrow.u_horner.m1_high[27]
-func  25.0    26     0      u_farrow.c_x2[1] -> u_farrow.u_horner.p_part3[16]
-shift 773.4   3      0      dsp_rst_n -> u_dsp_reset_sync.u_sync.stage1
-shift 850.8   2      0      dsp_rst_n -> u_ahb_slave.u_sync_dsp_reset.stage1
-shift 4409.5  3      0      scan_lockup_7_0 -> u_ahb_slave.hrdata[29] (SI)
-shift 4709.1  4      0      u_capture.sample_q[11] -> scan_lockup_7_0
-shift 7353.7  13     0      haddr[7] -> u_ahb_slave.state[1]
-====  ======  =====  =====  ===================================================================================
+=====  ======  =====  =====  ==================================================================================
+Mode   Slack   Cells  Holds  Path
+=====  ======  =====  =====  ==================================================================================
+func   18.9    26     0      u_farrow.a_bin[0] -> u_bin_select.sel_bank[2]
+func   21.1    27     0      u_farrow.c_x2[1] -> u_farrow.u_horner.p_part3[20]
+func   22.4    26     0      u_fft_engine.item_pair[1] -> u_fft_engine.u_coeff.correction[12]
+func   23.4    20     0      u_wola.g_tap[0].operand[15] -> u_wola.g_tap[0].u_first_q.product_low[21]
+func   24.2    21     0      u_farrow.e_mu[9] -> u_farrow.u_horner.m2_high[26]
+func   24.4    26     0      u_fft_engine.item_pair[1] -> u_fft_engine.u_coeff.correction[13]
+func   24.7    22     0      u_wola.g_tap[2].operand[38] -> u_wola.g_tap[2].u_second_q.product_low[21]
+func   24.8    22     0      u_wola.g_tap[2].operand[38] -> u_wola.g_tap[2].u_second_q.product_low[20]
+func   24.8    20     0      u_farrow.d_mu[12] -> u_farrow.u_horner.m1_high[27]
+func   25.0    26     0      u_farrow.c_x2[1] -> u_farrow.u_horner.p_part3[16]
+shift  773.4   3      0      dsp_rst_n -> u_dsp_reset_sync.u_sync.stage1
+shift  850.8   2      0      dsp_rst_n -> u_ahb_slave.u_sync_dsp_reset.stage1
+shift  4409.5  3      0      scan_lockup_7_0 -> u_ahb_slave.hrdata[29] (SI)
+shift  4709.1  4      0      u_capture.sample_q[11] -> scan_lockup_7_0
+shift  7353.7  13     0      haddr[7] -> u_ahb_slave.state[1]
+=====  ======  =====  =====  ==================================================================================
 
 The shift mode's next five lie between 7,357 and 7,467 ps. No path reads under +15 ps in this report; the worst are
 deep arithmetic paths of 20 to 27 cells with no hold buffer on them. The flow's own two-corner report after the ECO
-stage read +18.9 ps at SS too. Sign-off's figure is in the record of run signoff-6.
+stage read +18.9 ps at SS too. Sign-off read +26.8 ps at SS on the same layout (run signoff-6).
 
 Timing and size
 ---------------
