@@ -5,7 +5,8 @@ Colobus-CHNL is handed to payload integration as a hardened block on the seven-l
 places sixteen copies, each with a JESD204C receive block in the notch of its L. ``make views`` writes every view
 into ``build/views/``, and ``make integration-check`` reads that folder alone in a fresh OpenROAD session, as a new
 user would. Its figures come from run signoff-6, in which a clean checkout of commit 6711b29 (release 1.1) built the design
-and the views and sign-off then judged them, unless a figure names another run.
+and the views and sign-off then judged them (``SIGNOFF PASS``, and ``SIGNOFF PASS`` from the release bars on the same
+build), unless a figure names another run.
 
 Views
 -----
@@ -256,8 +257,6 @@ Not run
 
 - No top was routed, so the check shows that the pins lie on the edges, not that a router reaches them through the
   abstract's obstructions, which cover the pins' own layers up to the edge.
-- The release bars (``signoff run --release``) ran on the build of run signoff-6; their verdict is in that run's
-  record.
 - Flat timing of a top with the block's netlist and SPEF was not run, so the models were compared with the block
   alone, not with a flat top.
 - The receive block's own abstract was not at hand, so the stand-in has the notch's size and no pins.

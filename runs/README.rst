@@ -239,3 +239,14 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      - 111,556
      - 16,770
      - `Sixth sign-off run <signoff_6.rst>`_
+   * - signoff-6 release
+     - 6711b29 (release 1.1), build of signoff-6
+     - signoff run --release on the same build, after the recorded run
+     - +26.8
+     - 0
+     - +14.5
+     -
+     - 0 beyond stock
+     - 111,556
+     - 16,770
+     - `Sixth sign-off run <signoff_6.rst>`_

@@ -85,6 +85,20 @@ stuck at 1 in delay_line, a clock gate's test enable stuck at 1, bit 32 of the F
 control logic a constant bit of the WOLA lead counter. They are the survivors that the verification chapter lists as
 revealed by no legal input.
 
+Release bars
+------------
+
+After the recorded run, ``signoff run signoff/colobus_chnl.toml -D build=build -j 4 --release --out
+build/signoff/release`` ran on the same build, with the checkout's ``runs/signoff.csv`` as this run wrote it. It
+judged every check again, compared the 33 recorded figures within their tolerance, and passed in 7,105 s::
+
+    PASS  clocks       16 of 16 items passed, 4886 s
+    PASS  routing      6 of 6 items passed, 6516 s
+    PASS  drc          3 of 3 items passed, 7049 s
+    PASS  mutants      2 of 2 items passed, 7105 s
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS colobus_chnl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Hand-off views
 --------------
 
