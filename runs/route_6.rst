@@ -150,8 +150,9 @@ ECO stage's 10 ps.
   the SRAMs' clocks now arrive 94.5 ps ahead of the registers' mean at SS (44.2 ps at FF). The SRAMs still aim at
   their launching registers' mean less 60 ps, with that mean taken as the tree was built, as before; that part of the
   tree stage was not changed.
-* FFT read paths: hold repair put no buffer on them. ``fft_read_rule`` passes on the routed netlist at six cells, and
-  the ECO stage moved one read register input ahead of its repeaters::
+* FFT read paths: ``fft_read_rule`` passes on the routed netlist at six cells, so no hold buffer lengthened a read
+  path past the rule (the hold buffers on these paths were not counted one by one), and the ECO stage moved one read
+  register input ahead of its repeaters::
 
       FFT read rule: 1 read register inputs moved ahead of their repeaters, 9 repeaters removed, 1334 read nets held
       fft_read_rule: PASS 288 rd_out bits of 8 banks into 144 registers, at most 6 cells deep (limit 6); 224 bits unread
