@@ -1,6 +1,7 @@
 module chan_state (
   input          clk,
   input          rst_n,
+  input          test_mode,
   input          host_reset,
   input          state_rd,
   input          state_wr,
@@ -81,12 +82,13 @@ module chan_state (
   wire [255:0] bank_wdata = sweeping ? sweep_wdata : (state_wr ? state_wdata : host_wdata);
 
   sram_256x256 u_bank (
-    .clk   (clk),
-    .ce    (bank_ce),
-    .we    (bank_we),
-    .addr  (bank_addr),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata)
+    .clk         (clk),
+    .ce          (bank_ce),
+    .test_enable (test_mode),
+    .we          (bank_we),
+    .addr        (bank_addr),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata)
   );
 
   assign state_rdata = bank_rdata;

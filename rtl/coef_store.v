@@ -1,6 +1,7 @@
 module coef_store (
   input          clk,
   input          rst_n,
+  input          test_mode,
   input          coef_read,
   input  [7:0]   coef_addr,
   output [255:0] coef_rdata,
@@ -30,12 +31,13 @@ module coef_store (
   end
 
   sram_256x256 u_bank (
-    .clk   (clk),
-    .ce    (coef_read | host_go),
-    .we    (host_go & host_we),
-    .addr  (coef_read ? coef_addr : host_addr),
-    .wdata (host_wdata),
-    .rdata (bank_rdata)
+    .clk         (clk),
+    .ce          (coef_read | host_go),
+    .test_enable (test_mode),
+    .we          (host_go & host_we),
+    .addr        (coef_read ? coef_addr : host_addr),
+    .wdata       (host_wdata),
+    .rdata       (bank_rdata)
   );
 
   assign coef_rdata = bank_rdata;

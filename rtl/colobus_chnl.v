@@ -182,6 +182,7 @@ module colobus_chnl #(
   ) u_delay_line (
     .clk          (dsp_clk),
     .rst_n        (dsp_rst_n_sync),
+    .test_mode    (test_mode),
     .capture_we   (capture_we),
     .capture_word (capture_word),
     .capture_data (capture_data),
@@ -194,6 +195,7 @@ module colobus_chnl #(
   coef_store u_coef_store (
     .clk             (dsp_clk),
     .rst_n           (dsp_rst_n_sync),
+    .test_mode       (test_mode),
     .coef_read       (coef_read),
     .coef_addr       (coef_addr),
     .coef_rdata      (coef_rdata),
@@ -243,6 +245,7 @@ module colobus_chnl #(
   fft_mem u_fft_mem (
     .clk        (dsp_clk),
     .rst_n      (dsp_rst_n_sync),
+    .test_mode  (test_mode),
     .mem_phase  (mem_phase),
     .fft_active (fft_active),
     .r4_we      (r4_we),
@@ -347,6 +350,7 @@ module colobus_chnl #(
   chan_state u_chan_state (
     .clk             (dsp_clk),
     .rst_n           (dsp_rst_n_sync),
+    .test_mode       (test_mode),
     .host_reset      (host_reset),
     .state_rd         (state_rd),
     .state_wr         (state_wr),

@@ -3,6 +3,7 @@ module delay_line #(
 ) (
   input                     clk,
   input                     rst_n,
+  input                     test_mode,
   input                     capture_we,
   input  [9:0]              capture_word,
   input  [119:0]            capture_data,
@@ -129,39 +130,43 @@ module delay_line #(
   assign bank_addr[3] = read_valid ? read_addr[3] : head_word[9:2];
 
   sram_256x128 u_bank_0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[0])
+    .clk         (clk),
+    .ce          (bank_ce[0]),
+    .test_enable (test_mode),
+    .we          (bank_we[0]),
+    .addr        (bank_addr[0]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[0])
   );
 
   sram_256x128 u_bank_1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[1])
+    .clk         (clk),
+    .ce          (bank_ce[1]),
+    .test_enable (test_mode),
+    .we          (bank_we[1]),
+    .addr        (bank_addr[1]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[1])
   );
 
   sram_256x128 u_bank_2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[2])
+    .clk         (clk),
+    .ce          (bank_ce[2]),
+    .test_enable (test_mode),
+    .we          (bank_we[2]),
+    .addr        (bank_addr[2]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[2])
   );
 
   sram_256x128 u_bank_3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[3]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[3])
+    .clk         (clk),
+    .ce          (bank_ce[3]),
+    .test_enable (test_mode),
+    .we          (bank_we[3]),
+    .addr        (bank_addr[3]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[3])
   );
 
   // stream word registers, bank b of tap t at index 4t + b

@@ -1,6 +1,7 @@
 module fft_mem (
   input              clk,
   input              rst_n,
+  input              test_mode,
   input              mem_phase,
   input              fft_active,
   input              r4_we,
@@ -65,75 +66,83 @@ module fft_mem (
   endgenerate
 
   sram_256x64 u_bank_0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata ({28'd0, bank_wdata[0]}),
-    .rdata (bank_rdata[0])
+    .clk         (clk),
+    .ce          (bank_ce[0]),
+    .test_enable (test_mode),
+    .we          (bank_we[0]),
+    .addr        (bank_addr[0]),
+    .wdata       ({28'd0, bank_wdata[0]}),
+    .rdata       (bank_rdata[0])
   );
 
   sram_256x64 u_bank_1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata ({28'd0, bank_wdata[1]}),
-    .rdata (bank_rdata[1])
+    .clk         (clk),
+    .ce          (bank_ce[1]),
+    .test_enable (test_mode),
+    .we          (bank_we[1]),
+    .addr        (bank_addr[1]),
+    .wdata       ({28'd0, bank_wdata[1]}),
+    .rdata       (bank_rdata[1])
   );
 
   sram_256x64 u_bank_2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wdata ({28'd0, bank_wdata[2]}),
-    .rdata (bank_rdata[2])
+    .clk         (clk),
+    .ce          (bank_ce[2]),
+    .test_enable (test_mode),
+    .we          (bank_we[2]),
+    .addr        (bank_addr[2]),
+    .wdata       ({28'd0, bank_wdata[2]}),
+    .rdata       (bank_rdata[2])
   );
 
   sram_256x64 u_bank_3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[3]),
-    .wdata ({28'd0, bank_wdata[3]}),
-    .rdata (bank_rdata[3])
+    .clk         (clk),
+    .ce          (bank_ce[3]),
+    .test_enable (test_mode),
+    .we          (bank_we[3]),
+    .addr        (bank_addr[3]),
+    .wdata       ({28'd0, bank_wdata[3]}),
+    .rdata       (bank_rdata[3])
   );
 
   sram_256x64 u_bank_4 (
-    .clk   (clk),
-    .ce    (bank_ce[4]),
-    .we    (bank_we[4]),
-    .addr  (bank_addr[4]),
-    .wdata ({28'd0, bank_wdata[4]}),
-    .rdata (bank_rdata[4])
+    .clk         (clk),
+    .ce          (bank_ce[4]),
+    .test_enable (test_mode),
+    .we          (bank_we[4]),
+    .addr        (bank_addr[4]),
+    .wdata       ({28'd0, bank_wdata[4]}),
+    .rdata       (bank_rdata[4])
   );
 
   sram_256x64 u_bank_5 (
-    .clk   (clk),
-    .ce    (bank_ce[5]),
-    .we    (bank_we[5]),
-    .addr  (bank_addr[5]),
-    .wdata ({28'd0, bank_wdata[5]}),
-    .rdata (bank_rdata[5])
+    .clk         (clk),
+    .ce          (bank_ce[5]),
+    .test_enable (test_mode),
+    .we          (bank_we[5]),
+    .addr        (bank_addr[5]),
+    .wdata       ({28'd0, bank_wdata[5]}),
+    .rdata       (bank_rdata[5])
   );
 
   sram_256x64 u_bank_6 (
-    .clk   (clk),
-    .ce    (bank_ce[6]),
-    .we    (bank_we[6]),
-    .addr  (bank_addr[6]),
-    .wdata ({28'd0, bank_wdata[6]}),
-    .rdata (bank_rdata[6])
+    .clk         (clk),
+    .ce          (bank_ce[6]),
+    .test_enable (test_mode),
+    .we          (bank_we[6]),
+    .addr        (bank_addr[6]),
+    .wdata       ({28'd0, bank_wdata[6]}),
+    .rdata       (bank_rdata[6])
   );
 
   sram_256x64 u_bank_7 (
-    .clk   (clk),
-    .ce    (bank_ce[7]),
-    .we    (bank_we[7]),
-    .addr  (bank_addr[7]),
-    .wdata ({28'd0, bank_wdata[7]}),
-    .rdata (bank_rdata[7])
+    .clk         (clk),
+    .ce          (bank_ce[7]),
+    .test_enable (test_mode),
+    .we          (bank_we[7]),
+    .addr        (bank_addr[7]),
+    .wdata       ({28'd0, bank_wdata[7]}),
+    .rdata       (bank_rdata[7])
   );
 
   // bank of each read lane, one-hot when the macro output is valid
