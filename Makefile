@@ -66,7 +66,8 @@ TIMED_INPUTS = $(LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(FUNC_SDC) flow/closure
 $(FAST_LIB_FILES) $(RCX_RULES): $(KIT_STAMP)
 
 $(eval $(call pnr_stage,4_1_cts,3_4_detail_place,$(TIMED_INPUTS)))
-$(eval $(call pnr_stage,4_2_cts_repair,4_1_cts,$(TIMED_INPUTS)))
+$(eval $(call pnr_stage,4_1_scan_order,4_1_cts,$(TIMED_INPUTS)))
+$(eval $(call pnr_stage,4_2_cts_repair,4_1_scan_order,$(TIMED_INPUTS)))
 $(eval $(call pnr_stage,5_1_global_route,4_2_cts_repair,$(TIMED_INPUTS)))
 $(eval $(call pnr_stage,5_2_detail_route,5_1_global_route,$(TIMED_INPUTS) $(RCX_RULES)))
 $(eval $(call pnr_stage,6_1_final,5_2_detail_route,$(TIMED_INPUTS) $(RCX_RULES)))

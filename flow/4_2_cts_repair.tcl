@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir closure.tcl]
 
-load_corners 4_1_cts
+load_corners 4_1_scan_order
 set_thread_count $cts_threads
 read_tree_constraints
 set_wires_and_cells

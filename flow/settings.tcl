@@ -112,6 +112,11 @@ set scan_enable_port scan_en
 set scan_in_ports scan_in
 set scan_out_ports scan_out
 set scan_band_height 10.0
+# after the tree, the chains run through the clock groups in bands of this height, in um
+set scan_order_band_height 15.0
+# a link between flops longer than this, in um, gets a buffer of its own
+set scan_link_length 30.0
+set scan_link_buffer BUFx2_ASAP7_75t_R
 # inputs that reach flops without a clock of their own, so the flops behind them are synchronizer first stages
 set asynchronous_inputs {dsp_rst_n}
 set sync_first_stage {*stage1*}
