@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well ahead of the registers, so their
-# clock pins come off before the tree and go onto the register tree after it.
+# clock pins come off before the tree and go onto the register tree after it. Each SRAM is clocked through a gate
+# of its own, which then stands beside its clock pin and is what comes off and goes back on.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -19,10 +20,21 @@ foreach inst [$block getInsts] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     fail "[$inst getName] has no connected $macro_clock_pin pin"
   }
-  lappend macro_clocks [list $iterm [$iterm getNet]]
-  $iterm disconnect
+  set sink $iterm
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match $macro_clock_gate [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+      set sink [$gate findITerm CLK]
+    }
+  }
+  if {[[$sink getNet] getSigType] ne "CLOCK" && [$sink getNet] ne [[$block findBTerm dsp_clk] getNet]} {
+    fail "[$inst getName] is clocked from [[$sink getNet] getName], not from the tree"
+  }
+  lappend macro_clocks [list $sink [$sink getNet] $iterm]
+  $sink disconnect
 }
-puts "[llength $macro_clocks] macro clock pins taken off their nets"
+puts "[llength $macro_clocks] macro clock pins or their gates taken off their nets"
 
 # The port registers of dsp_clk lie at the die's two ends, the rx_ capture registers by the notch and the ch_
 # output registers on the left edge, and the tree reached them over 76 ps. The chains' first flops count among them
@@ -178,6 +190,24 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# each SRAM's gate beside its clock pin
+foreach entry $macro_clocks {
+  lassign $entry sink net macro_pin
+  set gate [$sink getInst]
+  if {[[$gate getMaster] isBlock]} {
+    continue
+  }
+  set macro [$macro_pin getInst]
+  set pin_box [$macro_pin getBBox]
+  set side [expr {[$macro getOrient] in {MY R180} ? 1 : -1}]
+  set x [expr {[$pin_box xCenter] + $side * round($macro_gate_offset * $dbu)}]
+  if {$side < 0} {
+    set x [expr {$x - [[$gate getMaster] getWidth]}]
+  }
+  $gate setLocation $x [$pin_box yMin]
+  $gate setPlacementStatus PLACED
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -201,28 +231,40 @@ proc register_mean {} {
 set register_mean [register_mean]
 puts [format "dsp_clk registers: mean late arrival %.1f ps at the slow corner, as the tree was built" $register_mean]
 
+# the port registers are off their clock until they are hung, and have no arrival yet
+proc sram_aim {launches} {
+  set arrivals {}
+  foreach pin $launches {
+    set arrival [late_arrival $pin]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return [register_mean]
+  }
+  return [expr {[mean $arrivals] - $::sram_clock_lead}]
+}
+
 set groups {}
 foreach entry $macro_clocks {
-  lassign $entry iterm net
-  set inst [$iterm getInst]
+  lassign $entry iterm net macro_pin
+  set inst [$macro_pin getInst]
   set launches {}
   foreach iterm_in [$inst getITerms] {
     if {![$iterm_in isInputSignal] || [$iterm_in getNet] eq "NULL" || [[$iterm_in getNet] getSigType] ne "SIGNAL"} {
       continue
     }
     foreach start [get_fanin -to [get_pins [$inst getName]/[[$iterm_in getMTerm] getName]] -startpoints_only -flat] {
-      # the port registers are off their clock until they are hung, and have no arrival yet
       if {[get_property $start is_register_clock] && [get_full_name [get_property $start instance]] ne [$inst getName]} {
-        set arrival [get_property $start arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-          lappend launches $arrival
-        }
+        lappend launches [get_full_name $start]
       }
     }
   }
-  set aim [expr {[llength $launches] > 0 ? [mean $launches] - $sram_clock_lead : $register_mean}]
+  set aim [sram_aim [lsort -unique $launches]]
   set box [$iterm getBBox]
-  lappend groups [list clock_macro_[llength $groups] [list $iterm] $net $aim [list [$box xCenter] [$box yCenter]] macro]
+  lappend groups [list clock_macro_[llength $groups] [list $iterm] $net $aim [list [$box xCenter] [$box yCenter]] macro \
+    [list $macro_pin] [lsort -unique $launches]]
 }
 foreach chunk $port_chunks {
   lassign $chunk name members net
@@ -235,12 +277,12 @@ foreach chunk $port_chunks {
   }
   set x [expr {$x / [llength $members]}]
   set y [expr {$y / [llength $members]}]
-  lappend groups [list $name $members $net $register_mean [list $x $y] port]
+  lappend groups [list $name $members $net $register_mean [list $x $y] port $members {}]
 }
 
 set hung {}
 foreach group $groups {
-  lassign $group name members net aim location kind
+  lassign $group name members net aim location kind measured launches
   lassign $location x y
   set leaf [nearest_leaf $net $x $y]
   if {$leaf eq {}} {
@@ -270,7 +312,7 @@ foreach group $groups {
     [$head findITerm Y] connect $group_net
     set buffer $head
   }
-  lappend hung [list $name $buffer $group_net $aim $kind $path $head]
+  lappend hung [list $name $buffer $group_net $aim $kind $path $head $measured $launches]
 }
 
 # the head of a group goes beside the tree buffer of the chosen level and takes its input net
@@ -289,14 +331,17 @@ proc hang_at {group level} {
 
 # The tree's long wires get buffers, and the groups hang on it, after the tree is built, and the first of these
 # put the registers' mean 160 ps later (route-5). A port group therefore aims at the mean as the tree stands, taken
-# again before each choice of level, a little ahead of it, so that the trims after routing only ever add delay.
-proc refresh_port_aims {} {
+# again before each choice of level, a little ahead of it, so that the trims after routing only ever add delay. An
+# SRAM's aim follows its launching registers the same way.
+proc refresh_aims {} {
   set mean [register_mean]
   set aim [expr {$mean - $::port_aim_lead}]
   set refreshed {}
   foreach group $::hung {
     if {[lindex $group 4] eq "port"} {
       lset group 3 $aim
+    } else {
+      lset group 3 [sram_aim [lindex $group 8]]
     }
     lappend refreshed $group
   }
@@ -305,12 +350,11 @@ proc refresh_port_aims {} {
   return $mean
 }
 
+# a gated SRAM's arrival is taken at its own clock pin, past its gate
 proc group_late {group} {
   set late {}
-  foreach iterm [[lindex $group 2] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend late [late_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
+  foreach iterm [lindex $group 7] {
+    lappend late [late_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
   return [mean $late]
 }
@@ -328,6 +372,9 @@ repair_clock_nets -max_wire_length 50
 set untreed {}
 foreach pin [get_pins -quiet [all_registers -clock_pins]] {
   set iterm [$block findITerm [get_full_name $pin]]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
   set net [$iterm getNet]
   if {$net eq "NULL" || [lsearch -exact $untreed $net] >= 0} {
     continue
@@ -349,7 +396,7 @@ check_placement -verbose
 
 # level of each group from its trial at the leaf's depth
 estimate_parasitics -placement
-refresh_port_aims
+refresh_aims
 set levels {}
 foreach group $hung {
   lassign $group name buffer group_net aim kind path head
@@ -377,7 +424,7 @@ estimate_parasitics -placement
 # registers too early, and their hold repair then costs more than the SRAM inputs' did.
 lassign $group_aim_window below_aim above_aim
 for {set round 0} {$round < $group_rounds} {incr round} {
-  refresh_port_aims
+  refresh_aims
   set moved 0
   foreach group $hung index [lsearch -all $hung *] {
     lassign $group name buffer group_net aim kind path head
@@ -409,10 +456,7 @@ check_placement -verbose
 proc group_arrivals {group} {
   set late {}
   set early {}
-  foreach iterm [[lindex $group 2] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
+  foreach iterm [lindex $group 7] {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     lappend late [get_property $pin arrival_max_rise]
     lappend early [get_property $pin arrival_min_rise]
@@ -425,7 +469,7 @@ proc spread {values} {
 }
 
 estimate_parasitics -placement
-set register_mean [refresh_port_aims]
+set register_mean [refresh_aims]
 set trim_step [lindex $port_trim_step 0]
 for {set trims 0} {$trims < $port_trim_limit} {incr trims} {
   set inserted 0

@@ -43,6 +43,19 @@ estimate_parasitics -global_routing
 tee -file $reports/5_1_global_route.limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 report_corner_timing 5_1_global_route
 report_cell_roles 5_1_global_route
+
+# worst setup into the enables of the SRAMs' own clock gates, read before detailed routing
+set gate_enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_gate_cell} {
+    lappend gate_enables [get_pins [$inst getName]/ENA]
+  }
+}
+if {[llength $gate_enables] == 0} {
+  fail "no SRAM clock gate of $macro_gate_cell found"
+}
+tee -file $reports/5_1_sram_gate_enable.rpt [list report_checks -path_delay max -corner slow -to $gate_enables \
+  -group_path_count 3 -format full_clock_expanded -digits 1]
 set out [open $reports/5_1_global_route.route.rpt w]
 puts $out "overflow $overflow"
 puts $out "antenna_violations $antennas"

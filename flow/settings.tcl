@@ -138,6 +138,11 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_leaf_buffer BUFx4_ASAP7_75t_R
 set cts_max_skew 40
 set macro_clock_pin clk
+# Each SRAM's own clock gate stands this far off its clock pin, in um. The RTL's gate (x1) gave the SRAM clock
+# pin 287 ps of slew at SS, so the gate is sized up to drive it as the tree's leaf buffers would.
+set macro_clock_gate ICG*
+set macro_gate_cell ICGx4_ASAP7_75t_R
+set macro_gate_offset 2.0
 set cts_threads 8
 # port registers of dsp_clk in groups of their own, levelled after the tree to within a trim buffer's delay, as
 # port group and registers a buffer; the chains' first flops lie apart, so each has its own. A buffer's registers
@@ -153,8 +158,9 @@ set port_trim_step {24 14}
 # trims on routed wires only ever add delay
 set port_aim_lead 10
 # how far ahead of its launching registers an SRAM is clocked, how far ahead of and past its aim a sink group may
-# come, in ps at the slow corner, and the rounds that may move a group a level
-set sram_clock_lead 60
+# come, in ps at the slow corner, and the rounds that may move a group a level. The SRAMs' inputs took 838 hold
+# buffers at a lead of 60 ps (route-5) and 108 at 94.5 ps (route-6), with over 290 ps of setup slack on them
+set sram_clock_lead 95
 set group_aim_window {40 10}
 set group_rounds 3
 
