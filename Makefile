@@ -138,7 +138,7 @@ REPORT_SPEF ?= $(PNR_DIR)/final.spef
 REPORT_LIB_FILES_SS = $(LIB_FILES)
 REPORT_LIB_FILES_TT = $(subst _SS_,_TT_,$(LIB_FILES))
 REPORT_LIB_FILES_FF = $(FAST_LIB_FILES)
-HOLD_MARGIN_PS ?= 15
+HOLD_MARGIN_PS ?= 6
 HOLD_BUFFER_NAMES ?= hold*
 .PHONY: port_clocks hold_classes
 port_clocks: | $(PNR_DIR)/reports

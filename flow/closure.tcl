@@ -272,7 +272,9 @@ proc fast_hold_stage {from stage} {
   set before [layout_snapshot]
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::eco_hold_margin
+  if {[worst_slack -min] < $::eco_hold_margin} {
+    repair_timing -hold -hold_margin $::eco_hold_margin
+  }
   legalize_and_reroute $before $stage
 
   filler_placement $::fill_cells

@@ -164,9 +164,12 @@ set sram_clock_lead 95
 set group_aim_window {40 10}
 set group_rounds 3
 
-# post-tree repair, in ps
+# post-tree repair, in ps. Sign-off's worst hold must stay at least 5 ps over its own 8 ps of uncertainty. The
+# estimates before detailed routing read the dsp_clk registers' mean arrival 2.4 ps away from the routed layout's
+# at FF (route-6), and the worst hold at FF moved 1.1 ps from global to detailed route, so hold is repaired to
+# 5 + 3 ps here. Only these sessions repair the scan shift paths.
 set setup_margin 10
-set hold_margin 15
+set hold_margin 8
 set hold_buffer_names hold*
 
 # global route
@@ -195,7 +198,10 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set physical_only_cells {FILLER* TAPCELL* DECAP*}
 
 # eco
-set eco_hold_margin 10
+# The stages that repair hold on the routed layout with FF alone read the worst hold 0.1 ps from sign-off (+14.6
+# against +14.5 ps, route-6 and signoff-6), so they repair to sign-off's 5 ps and 1 ps more, and only where an
+# endpoint misses that.
+set eco_hold_margin 6
 
 # views
 # no wire of the top crosses the block, so each layer in use is closed over the whole abstract
