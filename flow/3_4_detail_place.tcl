@@ -18,11 +18,24 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # repair leaves nets under case analysis alone, so the scan enable is freed for its buffer tree
 unset_case_analysis [get_ports $scan_enable_port]
 
+# The FFT read data may pass the bank selection and little more before its register (six cells). Repair here
+# buffered the wire to a read register that placement had pulled away, seven cells deep on the placed netlist, so
+# the read nets take no repeaters in placement. The clock tree stage's repair may buffer them, and the ECO stage
+# takes such repeaters off again.
+set read_nets [fft_read_nets]
+foreach net $read_nets {
+  $net setDoNotTouch 1
+}
+puts "[llength $read_nets] FFT read nets held during placement repair"
+
 # each port that switches gets a buffer of its own; clock inputs and ports held by case analysis keep none
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design
+foreach net $read_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 improve_placement
 check_placement -verbose

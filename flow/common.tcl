@@ -237,3 +237,38 @@ proc check_supply_pins {} {
     fail "[llength $unconnected] supply pins are unconnected, first [lrange $unconnected 0 9]"
   }
 }
+
+# nets from the FFT banks' read data through the bank selection to the first register or macro pin
+proc fft_read_nets {} {
+  set nets [dict create]
+  set pending {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::fft_bank_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [$load findITerm CLK] ne "NULL" || [[$load getMaster] isBlock]} {
+        continue
+      }
+      foreach out [$load getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
