@@ -70,6 +70,13 @@ proc report_corner_timing {stage} {
     puts $out $line
     puts $line
   }
+  # With both corners in one session the port budgets' reference register keeps the slow corner's latency at the
+  # fast one, so the fast row is wrong for port paths. The stages with FF alone time them as sign-off does.
+  if {[llength $::corners] > 1} {
+    set note "note: fast corner's port paths timed against the slow reference latency; port hold is not timed here"
+    puts $out $note
+    puts $note
+  }
   close $out
 }
 

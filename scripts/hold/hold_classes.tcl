@@ -8,7 +8,6 @@ foreach lib $::env(HOLD_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 source $::env(RC_TCL)
-set_wire_rc -clock -layer M5
 
 # the flow leaves the scan enable free in the functional mode, so shift paths count there too
 if {$mode eq "func"} {
