@@ -11,6 +11,7 @@ include model/model.mk
 include tb/bench.mk
 include scripts/checks/checks.mk
 include scripts/scan/scan.mk
+include scripts/power/power.mk
 
 export PNR_DIR NETLIST TECH_LEF SC_LEF MACRO_LEFS LIB_FILES TRACKS_TCL RC_TCL FUNC_SDC CELL_AREA_UM2
 

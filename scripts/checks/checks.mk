@@ -64,3 +64,4 @@ own-check-cases:
 	$(call expect_miss,$(CHECKS_PYTHON) scripts/checks/fft_read_rule.py $(CASES)/fft_read_register.v $(LIB_FILES))
 	$(CHECKS_PYTHON) $(CASES)/fft_read_netlist.py $(CHECKS_DIR)/fft_read_selection.v
 	$(CHECKS_PYTHON) scripts/checks/fft_read_rule.py $(CHECKS_DIR)/fft_read_selection.v $(LIB_FILES)
+	$(MAKE) --no-print-directory macro_duty-bad
