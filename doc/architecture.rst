@@ -76,7 +76,8 @@ handshake, the dsp reset and the early-frame toggle cross between the clocks, ea
 data and read-back words that travel with a request are held stable while it is raised.
 
 Every flip-flop is a scan flip-flop. Eight chains are balanced to within one flip-flop and stitched by placement, with
-a lockup latch wherever a chain passes from one clock to the other.
+a lockup latch wherever a chain passes from one clock to the other. After the clock tree is built the chains are
+ordered again by the tree cell or clock gate that drives each flop's clock (see Clock tree).
 
 Size
 ----
@@ -204,9 +205,44 @@ takes back trims of the tree stage, and leaves the rest of the tree alone. Each 
 an ungated clock, so that this flip-flop can join a group. In run route-6 the port registers lay within 21.0, 14.5 and
 11.1 ps of the registers' mean at SS, TT and FF (own report).
 
-Each SRAM's clock pin gets its own buffer too, at the tree level whose arrival is 60 ps ahead of the mean of the
-registers that launch into the SRAM, within 40 ps ahead of that aim and 10 ps past it. At the registers' depth the
-SRAM inputs took 4,779 hold buffers (run route-4), because the macros' 55 ps of derated hold time does not shrink at
-FF, while their input paths had over 290 ps of setup slack at SS. The launching registers' mean is taken as the tree
-is built, before the repair of its long wires, so on the routed layout of run route-6 the SRAMs' clocks arrive 94.5 ps
-ahead of the mean of all dsp_clk registers at SS and 44.2 ps at FF.
+Each SRAM is clocked through a clock gate of its own in its wrapper, enabled by the macro's chip enable, so the
+macro sees a clock edge only in a cycle that reads or writes it. The RTL's gate is the x1 ICG cell, which gave the
+macro's clock pin 287 ps of slew at SS, so the clock tree stage sizes it to ICGx4 and places it 2 um off the macro's
+clock pin. The gate's clock input then gets its own buffer, at the tree level whose arrival at the macro's clock pin,
+past the gate, is 95 ps ahead of the mean of the registers that launch into the SRAM, within 40 ps ahead of that aim
+and 10 ps past it. At the registers' depth the SRAM inputs took 4,779 hold buffers (run route-4), because the
+macros' 55 ps of derated hold time does not shrink at FF, while their input paths had over 290 ps of setup slack at
+SS. A lead of 60 ps still left 838 (run route-5), and the 94.5 ps at which route-6 came out left 108. The launching
+registers' mean is taken again before each choice of level, as the port groups' is.
+
+The scan chains are stitched by placement before the tree exists, so neighbours in a chain hung on different tree
+branches, and at FF the skew between them exceeded a QN-to-SI path with almost no wire: 4,307 of route-6's 5,265 hold
+buffers stood on scan inputs. A stage after the tree therefore orders the chains again. It groups the flops by the
+cell that drives their clock (a tree buffer or a clock gate), orders the groups in 15 um bands, left to right and
+back, dsp_clk first and hclk last, and the flops within a group nearest first. The path is cut into eight stretches of
+the chains' former lengths, so they stay within one flop of each other, and each chain's first flop, which hangs in
+its own port group, keeps its place at the head of the stretch that starts nearest it. A chain passes from dsp_clk to
+hclk at most once, with a lockup latch there, and a link longer than 30 um gets a buffer, so that a long scan wire
+does not load a functional QN net.
+
+Hold repair
+-----------
+
+Sign-off's hold uncertainty is 8 ps, and the worst hold slack in sign-off must stay at least 5 ps above it. The flow
+repairs hold to a margin above the uncertainty that covers that 5 ps and the flow's own error against sign-off:
+
+=============================================  ========  =============================================================
+Stages                                         Margin    Source of the margin
+=============================================  ========  =============================================================
+post-tree repair and global route (SS and FF   8 ps      5 ps, and 3 ps for the estimate: the estimated wires put the
+together, scan enable free)                              registers' mean arrival 2.4 ps off the routed one at FF, and
+                                                         the worst hold at FF moved 1.1 ps from global to detailed
+                                                         route (run route-6)
+hold at FF alone after routing and after the   6 ps      5 ps, and 1 ps for the flow's error: the last stage read the
+ECO (scan enable at 0)                                   worst hold at FF 0.1 ps from sign-off (+14.6 against
+                                                         +14.5 ps, runs route-6 and signoff-6)
+=============================================  ========  =============================================================
+
+Only the first sessions see the scan shift paths, because the later ones hold the scan enable at 0 as sign-off's
+functional mode does. Each session repairs only when an endpoint misses its margin. With 15 and 10 ps, the last stage
+of route-6 padded 156 endpoints with 136 buffers although none missed.

@@ -195,7 +195,8 @@ to the dsp side    first sampled high at H1. Accesses to the channel table wait 
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, in eight chains stitched by placement and balanced to within one flip-flop.
+Every flip-flop is a scan flip-flop, in eight chains balanced to within one flip-flop. They are stitched by placement and
+ordered again after the clock tree, so that neighbours in a chain share a clock driver.
 Run signoff-6 shifted 17,873 scan flops in 6,897 cycles, so each chain holds 2,234 or 2,235 flops. Each chain starts at
 a flip-flop on an ungated dsp_clk, whose clock sits with the port registers. scan_en selects
 the scan input of every flop, and test_mode holds every clock gate open. Both are low in the functional mode. In

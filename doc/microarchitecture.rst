@@ -28,6 +28,11 @@ chnl_output    dsp_clk         ``ch_`` port registers
 wola_clk, fft_clk and farrow_clk are dsp_clk through ``clock_gate``. Each gate is open while its window is active
 (``*_active`` from frame_sched, which includes the dsp reset) and whenever test_mode is high.
 
+Each SRAM wrapper (``sram_256x64``, ``sram_256x128``, ``sram_256x256``) clocks its macro through a ``clock_gate`` of
+its own, enabled by the macro's chip enable and opened by test_mode like the others. The macro then sees a clock edge
+only in the cycles that read or write it. The macro does nothing in a cycle with its chip enable low and keeps its
+read data, so the function is the same as with a free clock.
+
 Memory phase
 ------------
 

@@ -92,8 +92,12 @@ Over all runs the RTL's lines are 98.3% covered and its branches 97.6%. What is 
 - constants of the FFT coefficient tables that the fixed schedule never selects,
 - the default state of the host interface's state machine.
 
-Sign-off draws 50 mutants. The last run (``--only design,bench,mutants``) caught 26 of the 30 drawn over all modules and
-19 of the 20 in control logic, against bars of 26 and 14. One mutant of the FFT coefficient logic was proved to change
+Sign-off draws 50 mutants. The last run (``--only lock,design,bench,coverage,mutants`` on commit 3b69771, with the
+SRAMs' own clock gates) caught 27 of the 30 drawn over all modules and 19 of the 20 in control logic, against bars of
+26 and 14. The SRAM gates moved the draw of four mutants onto their wrappers' pins and gates (a chip enable
+inverted, a gated clock stuck at 1, a gate's clock inverted, a write data bit stuck at 0), and the bench caught all
+four. The earlier survivor on the WOLA clock gate's test enable is no longer drawn. Before the SRAM gates, the draw
+caught 26 and 19. One mutant of the FFT coefficient logic was proved to change
 no output and one of the delay line's queue was set aside by rule, and both were redrawn. The ``coef`` run catches the
 inverted low sum bit of the WOLA's last tap with the ``fold_rounding`` case (see *Rounding of the fold*). No legal input
 reveals the survivors:
@@ -102,7 +106,8 @@ reveals the survivors:
   schedule never allows (measured windows end 1,398 cycles after a frame, against 1,170 between processed frames plus
   the WOLA's 16-cycle delay),
 - a queue entry of the delay line loaded while the queue's head is empty is dead until it is written again,
-- the WOLA clock gate's test enable stuck at 1 keeps the WOLA clock running, which changes only power,
+- the WOLA clock gate's test enable stuck at 1 keeps the WOLA clock running, which changes only power (drawn before
+  the SRAM gates),
 - an inversion of one Q bit of the Farrow's second history register, as the mutant tool builds it, also flips the
   register's hold path, so the bit reads right in every cycle that uses it,
 - ``lead_count + 0`` in the WOLA adds coefficient reads at the end of a window that nothing uses.
