@@ -108,7 +108,7 @@ sel_start, sel_buf  1, 1  sched      start selection and the Farrow on a buffer
 sel_phase           2     sched      ``q = 3(m + 1) mod 4`` of that frame
 sel_done            1     farrow     pulse after the last channel's write-back and output
 mem_phase           1     sched      free-running toggle
-*_active            1     sched      clock-gate enables for wola, fft and farrow
+``*_active``        1     sched      clock-gate enables for wola, fft and farrow
 ==================  ====  =========  ===============================================================
 
 frame_sched starts a WOLA window no earlier than 16 cycles after ``frame_end``. The delay line must have written the
