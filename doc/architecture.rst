@@ -234,10 +234,10 @@ repairs hold to a margin above the uncertainty that covers that 5 ps and the flo
 =============================================  ========  =============================================================
 Stages                                         Margin    Source of the margin
 =============================================  ========  =============================================================
-post-tree repair and global route (SS and FF   8 ps      5 ps, and 3 ps for the estimate: the estimated wires put the
-together, scan enable free)                              registers' mean arrival 2.4 ps off the routed one at FF, and
-                                                         the worst hold at FF moved 1.1 ps from global to detailed
-                                                         route (run route-6)
+post-tree repair and global route (SS and FF   8 ps      5 ps, and 3 ps for the estimate: the 528 scan inputs that
+together, scan enable free)                              the global route's estimate put under 20 ps at FF read at
+                                                         most 2.9 ps worse on the routed layout with its extraction
+                                                         (run route-7, own timing with scan_en at 1)
 hold at FF alone after routing and after the   6 ps      5 ps, and 1 ps for the flow's error: the last stage read the
 ECO (scan enable at 0)                                   worst hold at FF 0.1 ps from sign-off (+14.6 against
                                                          +14.5 ps, runs route-6 and signoff-6)

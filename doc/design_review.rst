@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the
 plan. Each finding below was shown with a failing case. The table gives the project's fix and the test or run that
 covers it. No requirement was eased. DR-11 to DR-15 come from a second reading of the plan against the requirements,
-made after the first routed design, and each was run on the design as it then stood.
+made after the first routed design, and each was run on the design as it then stood. DR-16 and DR-17 come from a
+review of release 1.2's changes (the SRAMs' own clock gates, the chain order after the clock tree and the lower hold
+margins) by a reviewer who had no part in them, on the layout of run route-7.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +130,22 @@ made after the first routed design, and each was run on the design as it then st
      - The assertion in fft_mem on bank accesses and memory phases, active in every run, and testbench run
        ``sel_overlap``, whose bins lie in the banks that the next window writes first. Built by ``make bench``, it
        also counts the cycle pairs with both a selection read and a radix-4 write (186) and fails at none.
+   * - DR-16
+     - moderate
+     - The chain order after the tree puts dsp_clk's flops first and hclk's last, so chain 7 ends on an hclk flop
+       (``u_ahb_slave.last_data[2]``), whose clock arrives 171 ps before the dsp_clk register that scan_out's budget
+       counts from. Every flow session reads hold to the outputs as untimed, so no stage repairs the path. In the shift
+       mode at FF, scan_out[7] holds by +5.2 ps against sign-off's 5 ps (own timing on route-7), and only the buffers
+       of the chain's last link and the output buffer cover it.
+     - None in release 1.2, whose layout meets the 5 ps. The next layout repairs hold in the shift mode at FF with the
+       ports timed, or ends the hclk stretch of chain 7 before its last flops.
+     - Sign-off's hold check of the outputs in the shift mode at FF (run signoff-7).
+   * - DR-17
+     - minor
+     - The post-tree hold margin of 8 ps was derived as 5 ps and 3 ps of estimate error, from two figures that add to
+       3.5 ps (2.4 ps of clock mean and 1.1 ps of worst hold, route-6). A scan input left at exactly 8 ps could then
+       reach sign-off at 4.5 ps, since only these sessions repair the shift paths.
+     - The margin is derived from a direct measurement instead: the 528 scan inputs that the global route's estimate
+       put under 20 ps at FF read at most 2.9 ps worse on route-7's routed layout, so 8 ps stands.
+     - Own timing of every scan input at FF on the global route's estimate and on the routed layout of route-7; worst
+       routed +11.75 ps. Sign-off's worst hold at FF (run signoff-7).

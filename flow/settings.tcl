@@ -164,10 +164,9 @@ set sram_clock_lead 95
 set group_aim_window {40 10}
 set group_rounds 3
 
-# post-tree repair, in ps. Sign-off's worst hold must stay at least 5 ps over its own 8 ps of uncertainty. The
-# estimates before detailed routing read the dsp_clk registers' mean arrival 2.4 ps away from the routed layout's
-# at FF (route-6), and the worst hold at FF moved 1.1 ps from global to detailed route, so hold is repaired to
-# 5 + 3 ps here. Only these sessions repair the scan shift paths.
+# post-tree repair, in ps. Sign-off's worst hold must stay at least 5 ps over its own 8 ps of uncertainty. Only
+# these sessions repair the scan shift paths, and the shift pins that their estimate put under 20 ps at FF read at
+# most 2.9 ps worse once routed and extracted (route-7), so hold is repaired to 5 + 3 ps here.
 set setup_margin 10
 set hold_margin 8
 set hold_buffer_names hold*
