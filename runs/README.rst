@@ -250,3 +250,14 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      - 111,556
      - 16,770
      - `Sixth sign-off run <signoff_6.rst>`_
+   * - route-7
+     - 1b4253b (RTL of 3b69771)
+     - detailed route, hold at FF, ECO, hold at FF
+     - +30.3
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 107,288
+     - 16,422
+     - `Seventh routed design <route_7.rst>`_
