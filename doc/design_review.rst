@@ -135,11 +135,12 @@ margins) by a reviewer who had no part in them, on the layout of run route-7.
      - The chain order after the tree puts dsp_clk's flops first and hclk's last, so chain 7 ends on an hclk flop
        (``u_ahb_slave.last_data[2]``), whose clock arrives 171 ps before the dsp_clk register that scan_out's budget
        counts from. Every flow session reads hold to the outputs as untimed, so no stage repairs the path. In the shift
-       mode at FF, scan_out[7] holds by +5.2 ps against sign-off's 5 ps (own timing on route-7), and only the buffers
-       of the chain's last link and the output buffer cover it.
-     - None in release 1.2, whose layout meets the 5 ps. The next layout repairs hold in the shift mode at FF with the
-       ports timed, or ends the hclk stretch of chain 7 before its last flops.
-     - Sign-off's hold check of the outputs in the shift mode at FF (run signoff-7).
+       mode at FF, own timing on route-7 read scan_out[7] at +5.2 ps against the 5 ps that release 1.2 keeps, with
+       only the buffers of the chain's last link and the output buffer covering it.
+     - None in release 1.2: sign-off reads the path at +43.1 ps, and the difference from the own timing was not
+       traced. The path stays one that no flow session times. A later layout can repair hold in the shift mode at FF
+       with the ports timed, or end the hclk stretch of chain 7 before its last flops.
+     - Sign-off's output_hold/shift/FF item: +43.1 ps in run signoff-7.
    * - DR-17
      - minor
      - The post-tree hold margin of 8 ps was derived as 5 ps and 3 ps of estimate error, from two figures that add to
@@ -148,4 +149,4 @@ margins) by a reviewer who had no part in them, on the layout of run route-7.
      - The margin is derived from a direct measurement instead: the 528 scan inputs that the global route's estimate
        put under 20 ps at FF read at most 2.9 ps worse on route-7's routed layout, so 8 ps stands.
      - Own timing of every scan input at FF on the global route's estimate and on the routed layout of route-7; worst
-       routed +11.75 ps. Sign-off's worst hold at FF (run signoff-7).
+       routed +11.75 ps. Sign-off's worst hold at FF, +11.5 ps on a scan input in run signoff-7.

@@ -4,9 +4,8 @@ Integration
 Colobus-CHNL is handed to payload integration as a hardened block on the seven-layer stack, M1 to M7. The payload
 places sixteen copies, each with a JESD204C receive block in the notch of its L. ``make views`` writes every view
 into ``build/views/``, and ``make integration-check`` reads that folder alone in a fresh OpenROAD session, as a new
-user would. Its figures come from run signoff-6, in which a clean checkout of commit 6711b29 (release 1.1) built the design
-and the views and sign-off then judged them (``SIGNOFF PASS``, and ``SIGNOFF PASS`` from the release bars on the same
-build), unless a figure names another run.
+user would. Its figures come from run signoff-7, in which a clean checkout of commit fd8784b (release 1.2) built the design
+and the views and sign-off then judged them (``SIGNOFF PASS``), unless a figure names another run.
 
 Views
 -----
@@ -35,10 +34,10 @@ to the rest of the platform. The integrator rebuilds it from its own installed p
 ``kit_command.txt``. Without the OVERLAP layer, OpenROAD drops the abstract's outline with only a warning (ODB-0176)
 and takes the whole bounding box as the block.
 
-``make views`` runs the stack checks on the folder's own files. Run signoff-6 passed both::
+``make views`` runs the stack checks on the folder's own files. Run signoff-7 passed both::
 
     check_stack: PASS: 9 files under build/views/kit name no layer above M7
-    stack_shapes: PASS no shape on M8, M9, V7 or V8 in 1 GDS (1,166,657 shapes) and 2 LEF
+    stack_shapes: PASS no shape on M8, M9, V7 or V8 in 1 GDS (1,154,254 shapes) and 2 LEF
 
 Outline and keep-outs
 ---------------------
@@ -107,15 +106,24 @@ Bumps inside the L                     20 VDD and 19 VSS (generated source point
 Straps                                 M7, 0.544 um, 2 um pitch, 12 a column, 9 columns, and 3 VSS
                                        straps along the short leg's right edge
 Static drop limit of the block         3% of 0.7 V (21 mV) on each rail, measured from the M7 bump points
-Static drop                            VDD 1.85% (12.9 mV), VSS 2.46% (17.2 mV) at FFT bank 5
-Power                                  88.99 mW at TT on the testbench's workload run (all 256 channels
-                                       enabled), mode func
+Static drop                            VDD 1.10% (7.7 mV), VSS 1.21% (8.5 mV) at FFT bank 5
+Power                                  53.28 mW at TT on the testbench's workload run (all 256 channels
+                                       enabled), mode func; 42.02 mW of it in the macros
 =====================================  ===================================================================
 
 The limit of 21 mV is the block's own share, from its bump points down to the cells. The drop of the top's bump
 distribution and of the package adds to it, so the payload's own budget must leave room for both. The block uses
-17.2 mV of its share on VSS and 12.9 mV on VDD. The SRAMs count in the drop at fixed figures of 2, 3 and 5 mW and in
+8.5 mV of its share on VSS and 7.7 mV on VDD. The SRAMs count in the drop at fixed figures of 2, 3 and 5 mW and in
 the power through their typical-only views, so both figures are estimates where the SRAMs take part.
+
+The workload run configures the block over AHB and then processes five frames, 35,501 dsp_clk cycles in all. Each
+SRAM is clocked only in the cycles that read or write it, so its power follows its duty. In the workload run the chip
+enables are high in 2.3% (delay line), 2.5% (coefficients), 7.1% to 7.5% (FFT banks) and 9.5% (channel state) of the
+cycles, and over the processed frames alone in 11.6%, 12.1%, 41.4% to 43.6% and 42.1% (``make macro_duty``). A
+continuous stream keeps the processed frames' duty, so the macros' clock-edge power is then about 11.9 mW rather than
+the workload run's 2.2 mW. That figure is an estimate from the duties and the macro models' charge of 2.69 mW a macro
+at a clock edge every cycle. The logic's power also rises with a busier datapath, which the estimate leaves out, and
+sign-off did not run such a workload.
 
 Clocks
 ------
@@ -125,25 +133,28 @@ as Liberty clock tree paths, which a timer counts only for a propagated clock, s
 the block's clock pins. The port budgets count from one register's clock pin near the mean arrival of all the
 clock's registers (the reference register, named in ``README.txt``).
 
-Insertion delay from run signoff-6's views, in ps, at zero input slew:
+Insertion delay from run signoff-7's views, in ps, at zero input slew:
 
 ======  ========  =========  =========  =============  ============  ============
 Corner  Clock     Tree min   Tree max   Reference      Reference     Mean of the
                                         early          late          registers
 ======  ========  =========  =========  =============  ============  ============
-SS      dsp_clk   290.2      602.3      469.6          540.0         491.6
-SS      hclk      279.8      337.8      300.0          341.7         309.7
-TT      dsp_clk   197.0      412.4      319.0          366.6         336.9
-TT      hclk      196.5      237.0      209.5          238.4         216.6
-FF      dsp_clk   145.2      304.7      245.7          281.0         249.5
-FF      hclk      148.6      179.3      157.8          179.3         163.3
+SS      dsp_clk   434.8      705.8      529.6          605.8         567.9
+SS      hclk      289.3      373.1      275.7          315.6         297.4
+TT      dsp_clk   297.1      480.8      368.2          420.8         390.5
+TT      hclk      201.0      256.3      192.4          219.9         206.8
+FF      dsp_clk   219.4      353.3      275.1          313.9         289.9
+FF      hclk      150.6      190.5      145.2          165.6         155.5
 ======  ========  =========  =========  =============  ============  ============
 
-The spread between tree min and max includes the SRAM and clock-gate branches. Sign-off holds the port registers
+The spread between tree min and max includes the SRAM and clock-gate branches. Each SRAM is clocked through a gate
+of its own, about 95 ps ahead of the registers that launch into it. The dsp_clk tree of release 1.2 is about 76 ps
+deeper at SS than that of release 1.1 (mean of the registers 491.6 ps in run signoff-6's views), so a top that
+balances its own tree to the block's clock pins must allow for the new figures. Sign-off holds the port registers
 within 50 ps of the mean arrival of all the clock's registers (midway between early and late, with the block's own
-wires; the table above is at zero input slew). In run signoff-6 dsp_clk's port registers lay within 18.4 ps of that
-mean at SS, 12.8 ps at TT and 9.9 ps at FF, and hclk's within 24.6, 16.7 and 12.3 ps (limit 200 ps). The worst setup
-slack of the block is +26.8 ps at SS and the worst hold slack +14.5 ps at FF (run signoff-6). A top that times the
+wires; the table above is at zero input slew). In run signoff-7 dsp_clk's port registers lay within 13.9 ps of that
+mean at SS, 12.0 ps at TT and 11.0 ps at FF, and hclk's within 67.0, 44.2 and 31.4 ps (limit 200 ps). The worst setup
+slack of the block is +35.9 ps at SS and the worst hold slack +11.5 ps at FF (run signoff-7). A top that times the
 ports from the models sees the port registers' own distance from the reference register as the difference between
 the two.
 
@@ -166,8 +177,8 @@ dsp_rst_n                                        none      at most 1000 to
                                                            (set_max_delay)
 ===============================================  ========  ==================  ====================
 
-In the block's own timing of run signoff-6's views, the tightest port paths are the setup of ch_valid (180.3 ps at
-SS), the hold of rx_i[6] (44.6 ps at SS) and the hold of rx_q[10] (21.2 ps at TT, 21.5 ps at FF).
+In the block's own timing of run signoff-7's views, the tightest port paths are the setup of ch_num[0] (145.5 ps at
+SS) and the hold of haddr[3] (31.4 ps at SS, 20.4 ps at TT) and haddr[14] (15.5 ps at FF).
 
 Resets
 ------
@@ -197,7 +208,7 @@ Scan
 
 Every flip-flop is a scan flip-flop, in eight chains balanced to within one flip-flop. They are stitched by placement and
 ordered again after the clock tree, so that neighbours in a chain share a clock driver.
-Run signoff-6 shifted 17,873 scan flops in 6,897 cycles, so each chain holds 2,234 or 2,235 flops. Each chain starts at
+Run signoff-7 shifted 17,873 scan flops in 6,897 cycles, so each chain holds 2,234 or 2,235 flops. Each chain starts at
 a flip-flop on an ungated dsp_clk, whose clock sits with the port registers. scan_en selects
 the scan input of every flop, and test_mode holds every clock gate open. Both are low in the functional mode. In
 shift both are high, and dsp_clk and hclk run at 100 MHz in phase. A lockup latch (DLLx1) sits wherever a chain passes
@@ -222,8 +233,9 @@ The models leave out:
   is an estimate at SS and FF.
 
 The integration check measured how far the models differ from the block's own timing. It compared 640 port checks
-(setup and hold of 160 ports at SS and FF). The largest difference was 20.1 ps, with the model worse than the block on
-the hold of hrdata[30] at SS, and the model was at most 0.1 ps better than the block (setup of scan_in[3] at SS). The check
+(setup and hold of 160 ports at SS and FF) on run signoff-7's views. The largest difference was 20.1 ps, with the model
+worse than the block on the setup of hrdata[25] at SS, and the model was at most 0.1 ps better than the block (setup
+of rx_q[10] at SS). The check
 allows 10 ps better and 50 ps worse, because a model that reads a path better than the block would hide a miss at the
 top, while one that reads it worse only costs margin. The hclk outputs take most of the difference.
 
@@ -244,11 +256,11 @@ receive block (a placement blockage and an obstruction on M1 to M7). It fails wh
 
 Clock ports, and ports under set_max_delay or set_false_path, are not compared. ``make integration-check-case`` runs
 the same check on a copy of the views whose abstract closes the notch, and passes only if the check reports a miss.
-On run signoff-6's views the check passed, and failed on the copy::
+On run signoff-7's views the check passed, and failed on the copy::
 
     integration_check: PASS 2 outline rectangles, 179 signal pins (left 41 bottom 113 notch_vertical 25), supply
-    straps VDD 54 VSS 57; 640 port checks at SS and FF, largest difference -20.1 ps (hold of hrdata[30] at SS), most
-    optimistic +0.1 ps (setup of scan_in[3] at SS), limits +10 and -50 ps
+    straps VDD 54 VSS 57; 640 port checks at SS and FF, largest difference -20.1 ps (setup of hrdata[25] at SS), most
+    optimistic +0.1 ps (setup of rx_q[10] at SS), limits +10 and -50 ps
 
     outline rectangle (0.000, 0.000, 359.424, 224.640) covers the notch (233.712, 123.660, 359.424, 224.640)
     integration_check: FAIL 9 findings; 1 outline rectangles, ...

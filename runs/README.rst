@@ -261,3 +261,14 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      - 107,288
      - 16,422
      - `Seventh routed design <route_7.rst>`_
+   * - signoff-7
+     - fd8784b (release 1.2), layout of route-7
+     - whole run of make signoff from a clean checkout, with --record
+     - +35.9
+     - 0
+     - +11.5
+     -
+     - 0 beyond stock
+     - 107,288
+     - 16,422
+     - `Seventh sign-off run <signoff_7.rst>`_

@@ -92,10 +92,10 @@ holds by +11.75 ps::
     528 under 20 ps estimated: estimated less routed from -14.90 to +2.92 ps
     worst routed +11.75 ps (u_fft_engine.lanes[1].booth[7]), worst estimated +9.36 ps
 
-No flow session times hold to the outputs. In the shift mode at FF, own timing reads scan_out[7] at +5.2 ps: the
+No flow session times hold to the outputs. In the shift mode at FF, own timing read scan_out[7] at +5.2 ps: the
 chain order ends chain 7 on an hclk flop, whose clock runs 171 ps ahead of the dsp_clk register that scan_out's budget
-counts from, and only the buffers of the last link and the output cover it. It is listed as DR-16 in the design
-review.
+counts from, and only the buffers of the last link and the output cover it. Sign-off read the same path at +43.1 ps
+(run signoff-7), and the difference was not traced. It is listed as DR-16 in the design review.
 
 Timing and size
 ---------------
