@@ -5,7 +5,8 @@ Colobus-CHNL is handed to payload integration as a hardened block on the seven-l
 places sixteen copies, each with a JESD204C receive block in the notch of its L. ``make views`` writes every view
 into ``build/views/``, and ``make integration-check`` reads that folder alone in a fresh OpenROAD session, as a new
 user would. Its figures come from run signoff-7, in which a clean checkout of commit fd8784b (release 1.2) built the design
-and the views and sign-off then judged them (``SIGNOFF PASS``), unless a figure names another run.
+and the views and sign-off then judged them (``SIGNOFF PASS``, and ``SIGNOFF PASS`` from the release bars on the same
+build), unless a figure names another run.
 
 Views
 -----

@@ -272,3 +272,14 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      - 107,288
      - 16,422
      - `Seventh sign-off run <signoff_7.rst>`_
+   * - signoff-7 release
+     - fd8784b (release 1.2), build of signoff-7
+     - signoff run --release on the same build, after the recorded run
+     - +35.9
+     - 0
+     - +11.5
+     -
+     - 0 beyond stock
+     - 107,288
+     - 16,422
+     - `Seventh sign-off run <signoff_7.rst>`_

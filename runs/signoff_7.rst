@@ -117,7 +117,14 @@ Release bars
 ------------
 
 After the recorded run, ``signoff run signoff/colobus_chnl.toml -D build=build -j 4 --release --out
-build/signoff/release`` ran on the same build, with the checkout's ``runs/signoff.csv`` as this run wrote it. Its verdict is not recorded yet.
+build/signoff/release`` ran on the same build, with the checkout's ``runs/signoff.csv`` as this run wrote it. It
+judged every check again, compared the 33 recorded figures within their tolerance, and passed in 6,801 s::
+
+    PASS  clocks       16 of 16 items passed, 4597 s
+    PASS  drc          3 of 3 items passed, 6718 s
+    PASS  mutants      2 of 2 items passed, 6801 s
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS colobus_chnl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Hand-off views
 --------------
