@@ -48,7 +48,7 @@ tools_empty :=
 tools_comma := ,
 tools_quoted_list = $(subst $(tools_empty) $(tools_empty),$(tools_comma) ,$(foreach item,$(1),'$(item)'))
 
-.PHONY: stack synth eqcheck
+.PHONY: stack synth equivalence
 
 # reduced stack
 stack: $(KIT_DIR)/stack.checked
@@ -87,7 +87,7 @@ tools-force:
 # the checker refuses inputs reached through a link or lying in its own folder, so it runs in the real folder
 # and reads everything from in/ below it
 # the netlist under proof: synthesis by default, the placed netlist in CI
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
 
 # keys that let something off, each named in the pass line:
 # mode replace frees the registers. The RTL no longer holds register bits that nothing reads (the last WOLA tap
@@ -106,14 +106,14 @@ EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 # coarse_cells true reads the word-level reference. It only lets off the form of the golden's controls, which
 # control_rule off already gives up, so the pass line names control_rule off for both.
 
-eqcheck: $(EQCHECK_NETLIST)
+equivalence: $(EQUIVALENCE_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(DESIGN_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
 	  || { cat $(EQCHECK_DIR)/ref.log; exit 1; }
 	@grep -E "^(x|z|undriven|full_case|parallel_case) " $(EQCHECK_DIR)/in/ref.findings || true
-	$(PYTHON) tools/drop_outputs.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/$(DESIGN_TOP).v $(SCAN_OUTPUTS)
+	$(PYTHON) tools/drop_outputs.py $(EQUIVALENCE_NETLIST) $(EQCHECK_DIR)/in/$(DESIGN_TOP).v $(SCAN_OUTPUTS)
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
