@@ -279,7 +279,7 @@ ci-timing: $(CI_DIR)/placement.pass
 	exit $$failed
 
 ci-equivalence: $(CI_DIR)/placement.pass
-	@$(CI_STAGE) equivalence $(CI_MAKE) eqcheck EQCHECK_NETLIST=$(PNR_DIR)/3_place.v
+	@$(CI_STAGE) equivalence $(CI_MAKE) equivalence EQUIVALENCE_NETLIST=$(PNR_DIR)/3_place.v
 
 ci-layout: $(CI_DIR)/placement.pass
 	@failed=0; \
