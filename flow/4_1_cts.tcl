@@ -186,6 +186,63 @@ proc nearest_leaf {net x y} {
   return $best
 }
 
+# A clock net whose pins see more than the slew limit at the slow corner gets repeaters on the way from its driver
+# to those pins, at most clock_wire_limit apart. The blanket repair of every wire over 50 um that stood here
+# before put 65 buffers between the trunk's levels and the registers 136 ps later.
+proc repair_clock_slew {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set repaired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set late {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max_rise] > $::clock_slew_limit} {
+        lappend late $iterm
+      }
+    }
+    if {[llength $late] == 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne {}} {
+      set origin [[$driver getInst] getBBox]
+      lassign [list [$origin xCenter] [$origin yCenter]] x0 y0
+    } else {
+      set origin [[lindex [$net getBTerms] 0] getBBox]
+      lassign [list [$origin xCenter] [$origin yCenter]] x0 y0
+    }
+    set x1 0
+    set y1 0
+    foreach iterm $late {
+      set box [[$iterm getInst] getBBox]
+      set x1 [expr {$x1 + [$box xCenter] / double([llength $late])}]
+      set y1 [expr {$y1 + [$box yCenter] / double([llength $late])}]
+    }
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set count [expr {max(1, int(ceil($distance / $::clock_wire_limit)) - 1)}]
+    set loads [lmap iterm $late {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    for {set step $count} {$step >= 1} {incr step -1} {
+      set share [expr {double($step) / ($count + 1)}]
+      set location [list [expr {($x0 + $share * ($x1 - $x0)) / $dbu}] [expr {($y0 + $share * ($y1 - $y0)) / $dbu}]]
+      set repeater [insert_buffer -buffer_cell $::clock_repeater -load_pins $loads -location $location \
+        -buffer_name clock_repeater -net_name clock_repeater]
+      set loads [get_pins [get_full_name $repeater]/A]
+    }
+    puts [format "%s: %d pins over %.0f ps of slew, %d repeaters over %.1f um" [$net getName] [llength $late] \
+      $::clock_slew_limit $count $distance]
+    incr repaired
+  }
+  puts "$repaired clock nets repaired for slew"
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -288,7 +345,11 @@ foreach group $groups {
   if {$leaf eq {}} {
     fail "no tree below [$net getName] for $name"
   }
+  # a head on the port's own net would load the clock input ahead of the root buffer, which every register sees
   set path [tree_path $leaf $net]
+  if {[llength [[lindex $path end 0] getBTerms]] > 0 && [llength $path] > 1} {
+    set path [lrange $path 0 end-1]
+  }
   set group_net [odb::dbNet_create $block $name]
   $group_net setSigType CLOCK
   foreach member $members {
@@ -308,7 +369,7 @@ foreach group $groups {
     set head [odb::dbInst_create $block [[ord::get_db] findMaster $cts_leaf_buffer] ${name}_feed_buffer]
     [$head findITerm Y] connect $feed_net
   } else {
-    set head [odb::dbInst_create $block [[ord::get_db] findMaster $cts_leaf_buffer] ${name}_buffer]
+    set head [odb::dbInst_create $block [[ord::get_db] findMaster $macro_head_buffer] ${name}_buffer]
     [$head findITerm Y] connect $group_net
     set buffer $head
   }
@@ -364,8 +425,7 @@ foreach group $hung {
 }
 global_connect
 
-# three SRAMs on one leaf stretched its wire to 140 ps of slew at TT, so long clock wires get buffers
-repair_clock_nets -max_wire_length 50
+repair_clock_slew
 
 # a clock with few registers can be left without a tree, so a buffer goes after any port or clock gate that
 # still drives clock pins itself
@@ -416,7 +476,7 @@ foreach group $hung {
 foreach group $hung level $levels {
   hang_at $group $level
 }
-repair_clock_nets -max_wire_length 50
+repair_clock_slew
 estimate_parasitics -placement
 
 # A head moved up the tree stands farther from its group, so a group still past its aim goes up a level again, and
@@ -445,7 +505,7 @@ for {set round 0} {$round < $group_rounds} {incr round} {
   if {$moved == 0} {
     break
   }
-  repair_clock_nets -max_wire_length 50
+  repair_clock_slew
   estimate_parasitics -placement
 }
 detailed_placement

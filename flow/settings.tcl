@@ -133,9 +133,15 @@ set report_path_count 10
 
 # clock tree
 set clock_ports {dsp_clk hclk}
-set cts_root_buffer BUFx12_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set cts_leaf_buffer BUFx4_ASAP7_75t_R
+# The tree is built of LVT buffers, which put the dsp_clk registers at 378 ps at SS as built against 507 ps in RVT
+# (clock budget in the specification). Its own long-wire buffering keeps every tree net within the slew limit
+# below, so only a net that misses it gets a repeater, at most clock_wire_limit um apart.
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_slew_limit 75
+set clock_wire_limit 100
+set clock_repeater BUFx8_ASAP7_75t_L
 set cts_max_skew 40
 set macro_clock_pin clk
 # Each SRAM's own clock gate stands this far off its clock pin, in um. The RTL's gate (x1) gave the SRAM clock
@@ -143,13 +149,15 @@ set macro_clock_pin clk
 set macro_clock_gate ICG*
 set macro_gate_cell ICGx4_ASAP7_75t_R
 set macro_gate_offset 2.0
+# an SRAM's branch buffer drives the wire from the tree to its gate, up to 240 um
+set macro_head_buffer BUFx4_ASAP7_75t_L
 set cts_threads 8
 # port registers of dsp_clk in groups of their own, levelled after the tree to within a trim buffer's delay, as
 # port group and registers a buffer; the chains' first flops lie apart, so each has its own. A buffer's registers
 # span at most port_branch_span along the edge, so that no repair splits its wire
 set port_branch_groups {rx 14 ch 14 scan 1}
 set port_branch_span 40
-set port_branch_buffer BUFx8_ASAP7_75t_R
+set port_branch_buffer BUFx8_ASAP7_75t_L
 set port_trim_buffer BUFx2_ASAP7_75t_R
 set port_trim_limit 16
 # delay of one trim buffer and its wire at the slow and the fast corner, in ps, as measured after the tree
