@@ -165,6 +165,30 @@ hold_classes: | $(PNR_DIR)/reports
 	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	cat $(PNR_DIR)/reports/hold_classes_*.rpt; exit $$failed
 
+# register arrivals by clock at each corner (mean, spread and percentiles), and the worst clock-pin slew at the
+# registers and the SRAMs against 60 ps at TT
+TREE_SLEW_LIMIT ?= 60
+.PHONY: tree_report
+tree_report: | $(PNR_DIR)/reports
+	$(call tool_required,PNR)
+	@for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(REPORT_LIB_FILES_SS)"; limit=none ;; TT) libs="$(REPORT_LIB_FILES_TT)"; \
+	    limit=$(TREE_SLEW_LIMIT) ;; *) libs="$(REPORT_LIB_FILES_FF)"; limit=none ;; esac; \
+	  TREE_REPORT_DB=$(REPORT_DB) TREE_REPORT_SPEF=$(REPORT_SPEF) TREE_REPORT_CORNER=$$corner \
+	    TREE_REPORT_LIBS="$$libs" TREE_REPORT_SDC=$(FUNC_SDC) TREE_REPORT_SLEW_LIMIT=$$limit \
+	    TREE_REPORT_OUT=$(PNR_DIR)/reports/tree_report_$$corner.rpt \
+	    $(PNR) -exit scripts/clocks/tree_report.tcl > $(PNR_DIR)/logs/tree_report_$$corner.log 2>&1 & \
+	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for corner in SS TT FF; do cat $(PNR_DIR)/reports/tree_report_$$corner.rpt || failed=1; \
+	  grep ERROR $(PNR_DIR)/logs/tree_report_$$corner.log; done; \
+	[ $$failed -eq 0 ] || echo "tree_report: FAIL"; exit $$failed
+
+# the clock tree's insertion budget at SS, TT and FF, from the placed design, the libraries and the wire values
+.PHONY: tree_budget
+tree_budget: $(PNR_DIR)/3_4_detail_place.done
+	$(PYTHON) scripts/clocks/tree_budget.py $(PNR_DIR)/3_place.def $(RC_TCL) $(dir $(firstword $(LIB_FILES))) \
+	  | tee $(PNR_DIR)/reports/tree_budget.rpt
+
 # arrivals along the dsp_clk tree, level by level, on the tree stage's estimated wires and on the routed layout's
 # extraction, at SS and FF, joined into one table; TREE_RULES= estimates from the LEF, as the flow did before it
 # read the extraction rules
