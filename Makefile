@@ -174,6 +174,7 @@ tree_report: | $(PNR_DIR)/reports
 	@for corner in SS TT FF; do \
 	  case $$corner in SS) libs="$(REPORT_LIB_FILES_SS)"; limit=none ;; TT) libs="$(REPORT_LIB_FILES_TT)"; \
 	    limit=$(TREE_SLEW_LIMIT) ;; *) libs="$(REPORT_LIB_FILES_FF)"; limit=none ;; esac; \
+	  rm -f $(PNR_DIR)/reports/tree_report_$$corner.rpt; \
 	  TREE_REPORT_DB=$(REPORT_DB) TREE_REPORT_SPEF=$(REPORT_SPEF) TREE_REPORT_CORNER=$$corner \
 	    TREE_REPORT_LIBS="$$libs" TREE_REPORT_SDC=$(FUNC_SDC) TREE_REPORT_SLEW_LIMIT=$$limit \
 	    TREE_REPORT_OUT=$(PNR_DIR)/reports/tree_report_$$corner.rpt \
