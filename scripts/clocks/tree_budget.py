@@ -8,6 +8,7 @@ import sys
 BUFFER = "BUFx12_ASAP7_75t_L"
 LEAF = "BUFx12_ASAP7_75t_L"
 SINK = "SDFHx1_ASAP7_75t_R"
+GATE = "ICGx1_ASAP7_75t_R"
 CORNERS = ("SS", "TT", "FF")
 LIB_FILES = {
     "INVBUF": "asap7sc7p5t_INVBUF_LVT_{corner}_nldm_220122.lib.gz",
@@ -18,7 +19,8 @@ BRANCHING = 4
 LEAF_SLEW = 42.0
 # wire of an inner net against the path through it: the stem and the branches to its own loads
 BRANCH_WIRE = 2.0
-# routing's detour over the Manhattan path, and the SDC's late derate
+# routing's detour over the Manhattan path, and the SDC's late derate; the insertion is given without the derate, as
+# the mean of the early and late arrivals is
 DETOUR = 1.10
 LATE_DERATE = 1.05
 
@@ -169,7 +171,8 @@ def main():
     def views(corner):
         invbuf = read_text(f"{arguments.lib_dir}/{LIB_FILES['INVBUF'].format(corner=corner)}")
         seq = read_text(f"{arguments.lib_dir}/{LIB_FILES['SEQ'].format(corner=corner)}")
-        return Cell(invbuf, BUFFER, "A", "Y"), Cell(invbuf, LEAF, "A", "Y"), Cell(seq, SINK, "CLK", None)
+        return (Cell(invbuf, BUFFER, "A", "Y"), Cell(invbuf, LEAF, "A", "Y"), Cell(seq, SINK, "CLK", None),
+                Cell(seq, GATE, "CLK", "GCLK"))
 
     def stage(buffer, length, slew_in, load_cap, branch_wire=1.0):
         wire_cap = capacitance * length * branch_wire
@@ -181,7 +184,7 @@ def main():
 
     # the tree's shape at SS: the repeated trunk's stage length with the least delay per um within 60 ps of slew,
     # the registers a leaf drives at the slew aim, and the levels above the leaves
-    buffer, leaf, sink = views("SS")
+    buffer, leaf, sink, gate = views("SS")
     best = None
     for length in range(20, 401, 10):
         slew = 30.0
@@ -208,18 +211,21 @@ def main():
 
     rows = []
     for corner in CORNERS:
-        buffer, leaf, sink = views(corner)
+        buffer, leaf, sink, gate = views(corner)
         root, slew = stage(buffer, 10.0, 10.0, 2 * buffer.input_cap)
         inner = 0.0
         for _ in range(stages):
             delay, slew = stage(buffer, length, slew, BRANCHING * buffer.input_cap, BRANCH_WIRE)
             inner += delay
+        # a datapath clock gate drives the buffer of its own branch beside it, as a stage that the tree builder
+        # balances by hanging the gate higher
+        gate_stage = stage(gate, 5.0, slew, buffer.input_cap)[0]
         leaf_delay, leaf_slew = stage(leaf, 2.0 * fanout, slew, fanout * sink.input_cap)
-        insertion = (root + inner + leaf_delay) * LATE_DERATE
-        rows.append((corner, root, inner, leaf_delay, leaf_slew, insertion))
+        insertion = root + inner + leaf_delay
+        rows.append((corner, root, inner, leaf_delay, leaf_slew, insertion, insertion * LATE_DERATE, gate_stage))
 
     print()
-    header = ("corner", "root ps", "inner ps", "leaf ps", "leaf slew ps", "insertion ps")
+    header = ("corner", "root ps", "inner ps", "leaf ps", "leaf slew ps", "insertion ps", "late ps", "gate ps")
     print("  ".join(f"{column:>12}" for column in header))
     for row in rows:
         print("  ".join([f"{row[0]:>12}"] + [f"{value:>12.1f}" for value in row[1:]]))
