@@ -165,6 +165,24 @@ hold_classes: | $(PNR_DIR)/reports
 	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	cat $(PNR_DIR)/reports/hold_classes_*.rpt; exit $$failed
 
+# hold buffers by class at each layout stage from the tree on, each counted at the first stage that holds it
+HOLD_STAGES ?= 4_1_cts 4_1_scan_order 4_2_cts_repair 5_1_global_route 5_2_detail_route 6_1_final 6_2_fast_hold \
+  7_eco 7_2_eco_fast_hold
+.PHONY: hold_stages
+hold_stages: | $(PNR_DIR)/reports
+	$(call tool_required,PNR)
+	@mkdir -p $(PNR_DIR)/reports/hold_stages
+	@failed=0; for stage in $(HOLD_STAGES); do \
+	  rm -f $(PNR_DIR)/reports/hold_stages/$$stage.tsv; \
+	  HOLD_DB=$(PNR_DIR)/$$stage.odb HOLD_SPEF= HOLD_MODE=func HOLD_CORNER=FF HOLD_LIBS="$(REPORT_LIB_FILES_FF)" \
+	    HOLD_SDC=$(FUNC_SDC) HOLD_MARGIN=$(HOLD_MARGIN_PS) HOLD_BUFFER_NAMES='$(HOLD_BUFFER_NAMES)' \
+	    HOLD_REPORT=$(PNR_DIR)/reports/hold_stages/$$stage.classes.rpt \
+	    HOLD_BUFFER_LIST=$(PNR_DIR)/reports/hold_stages/$$stage.tsv \
+	    $(PNR) -exit scripts/hold/hold_stages.tcl > $(PNR_DIR)/logs/hold_stages_$$stage.log 2>&1 || failed=1; \
+	done; [ $$failed -eq 0 ] || { echo "hold_stages: a stage's session failed"; exit 1; }; \
+	$(PYTHON) scripts/hold/hold_stages.py $(PNR_DIR)/reports/hold_stages $(HOLD_STAGES) \
+	  | tee $(PNR_DIR)/reports/hold_stages.rpt
+
 # register arrivals by clock at each corner (mean, spread and percentiles), and the worst clock-pin slew at the
 # registers and the SRAMs against 60 ps at TT
 TREE_SLEW_LIMIT ?= 60
