@@ -22,7 +22,7 @@ KIT_INPUTS = $(KIT_STAMP) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(LIB_FILES) $(TRA
 $(filter-out $(KIT_STAMP),$(KIT_INPUTS)): $(KIT_STAMP)
 
 .PHONY: FORCE floorplan pins macros pdn taps scan_swap global_place_early scan_stitch global_place \
-  detail_place place place_timing place_image route_image check_floorplan clean_pnr cts route final eco gds
+  detail_place place place_timing place_image route_image clock_image check_floorplan clean_pnr cts route final eco gds
 FORCE:
 
 $(PNR_DIR)/logs $(PNR_DIR)/reports:
@@ -126,6 +126,14 @@ ROUTE_IMAGE ?= $(PNR_DIR)/reports/final_small.png
 route_image: $(PNR_DIR)/7_2_eco_fast_hold.done | $(PNR_DIR)/reports
 	$(MAKE) place_image IMAGE_DEF=$(PNR_DIR)/final.def IMAGE_PNG=$(PNR_DIR)/reports/final.png IMAGE_WIDTH=2000
 	convert $(PNR_DIR)/reports/final.png -resize 1000x -colors 64 $(ROUTE_IMAGE)
+
+# the routed clock nets over the macros' outlines, for the run record
+CLOCK_IMAGE ?= $(PNR_DIR)/reports/clock_small.png
+clock_image: $(PNR_DIR)/7_2_eco_fast_hold.done | $(PNR_DIR)/reports
+	$(call tool_required,OPENROAD)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/final.def IMAGE_PNG=$(PNR_DIR)/reports/clock.png IMAGE_WIDTH=2000 \
+	  $(OPENROAD) -no_splash -gui -exit scripts/clock_image.tcl 2>&1 | tee $(PNR_DIR)/logs/clock_image.log
+	convert $(PNR_DIR)/reports/clock.png -resize 1000x -colors 64 $(CLOCK_IMAGE)
 
 CHECK_DEF ?= $(PNR_DIR)/3_place.def
 check_floorplan: $(PNR_DIR)/3_4_detail_place.done
