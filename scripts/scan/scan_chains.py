@@ -124,6 +124,16 @@ class Chains:
                 if not net.startswith("{"):
                     self.drivers[net] = (instance, pin)
 
+        # a flop clocked from a tie cell never shifts, as the spare flops of the base layers
+        self.tied_flops = [flop for flop in self.scan_flops if self.tied(flop.pins.get("CLK"))]
+        tied_names = {flop.name for flop in self.tied_flops}
+        self.scan_flops = [flop for flop in self.scan_flops if flop.name not in tied_names]
+        self.scan_names -= tied_names
+
+    def tied(self, net):
+        driver = self.drivers.get(net)
+        return driver is not None and model_name(driver[0].master).startswith("TIE")
+
     def trace(self, chain):
         net = f"{self.scan_out}[{chain}]"
         if net not in self.netlist.outputs:
@@ -222,7 +232,8 @@ def main():
     for finding in findings:
         print(f"scan_chains: FAIL {finding}")
     print(f"scan_chains: {'FAIL' if findings else 'PASS'} {args.chains} chains of {min(lengths)} to {max(lengths)} "
-          f"flops, {len(chains.scan_flops)} scan flops in {args.netlist}")
+          f"flops, {len(chains.scan_flops)} scan flops and {len(chains.tied_flops)} flops with a tied clock in "
+          f"{args.netlist}")
     sys.exit(1 if findings else 0)
 
 
