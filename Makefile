@@ -56,7 +56,8 @@ $(eval $(call pnr_stage,2_6_scan_swap,2_5_taps,$(LIB_FILES)))
 $(eval $(call pnr_stage,3_1_global_place_early,2_6_scan_swap,$(LIB_FILES) $(RC_TCL)))
 $(eval $(call pnr_stage,3_2_scan_stitch,3_1_global_place_early,$(LIB_FILES)))
 $(eval $(call pnr_stage,3_3_global_place,3_2_scan_stitch,$(LIB_FILES) $(RC_TCL) $(FUNC_SDC)))
-$(eval $(call pnr_stage,3_4_detail_place,3_3_global_place,$(LIB_FILES) $(RC_TCL) $(FUNC_SDC)))
+$(eval $(call pnr_stage,3_3_spare_cells,3_3_global_place,$(LIB_FILES) flow/spare_grid.tcl))
+$(eval $(call pnr_stage,3_4_detail_place,3_3_spare_cells,$(LIB_FILES) $(RC_TCL) $(FUNC_SDC)))
 $(eval $(call pnr_stage,3_5_place_timing,3_4_detail_place,$(LIB_FILES) $(RC_TCL) $(FUNC_SDC)))
 
 # clock tree, routing and final files, timed at SS and FF
@@ -139,6 +140,14 @@ CHECK_DEF ?= $(PNR_DIR)/3_place.def
 check_floorplan: $(PNR_DIR)/3_4_detail_place.done
 	$(call tool_required,OPENROAD)
 	CHECK_DEF=$(CHECK_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/check_floorplan.log
+
+# spare cell groups of the final layout, by group and by type, for the views and later metal-only ECOs
+SPARE_DEF ?= $(PNR_DIR)/final.def
+SPARE_PREFIX = $(shell sed -n 's/^set spare_prefix \([^ ]*\)$$/\1/p' flow/settings.tcl)
+.PHONY: spare_cells
+spare_cells: $(PNR_DIR)/7_2_eco_fast_hold.done | $(PNR_DIR)/reports
+	$(PYTHON) scripts/spare_cells.py $(SPARE_DEF) $(SC_LEF) $(MACRO_LEFS) --prefix '$(SPARE_PREFIX)' \
+	  --report $(PNR_DIR)/reports/spare_cells.rpt --csv $(PNR_DIR)/reports/spare_cells.csv
 
 # reports on a routed layout: port register clocks at each corner, and hold buffers by path class at each mode and
 # corner, with the endpoints under the hold margin as the layout stands
@@ -404,7 +413,7 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_stage,8_sdc_$(mode),8_mode_sdc,$
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stage,8_views_$(corner),8_corner_views,$(VIEW_LIB_FILES_$(corner)),$(VIEW_SDC),$(corner),)))
 
 VIEW_STAGES = 8_views $(addprefix 8_sdc_,$(VIEW_MODES)) $(addprefix 8_views_,$(VIEW_CORNERS))
-VIEW_FILES = $(addprefix $(DESIGN_TOP),.lef .pins .v .gds $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+VIEW_FILES = $(addprefix $(DESIGN_TOP),.lef .pins .v .gds _spares.csv $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _$(corner).ports)) README.txt kit_command.txt
 
 # the integrator rebuilds the reduced stack from its own installed platform with the command in kit_command.txt;
@@ -413,7 +422,7 @@ VIEW_KIT_COMMAND = $(PYTHON) scripts/reduce_stack.py --platform $(FLOW_HOME)/pla
   --overlap-layer --reduced-only
 
 .PHONY: views signoff
-views: $(addprefix $(PNR_DIR)/,$(addsuffix .done,$(VIEW_STAGES))) $(PNR_DIR)/final.gds | $(PNR_DIR)/reports
+views: $(addprefix $(PNR_DIR)/,$(addsuffix .done,$(VIEW_STAGES))) $(PNR_DIR)/final.gds spare_cells | $(PNR_DIR)/reports
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	$(VIEW_KIT_COMMAND)
@@ -425,6 +434,7 @@ views: $(addprefix $(PNR_DIR)/,$(addsuffix .done,$(VIEW_STAGES))) $(PNR_DIR)/fin
 	  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _$(corner).ports)) $(VIEWS_DIR)/
 	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/$(DESIGN_TOP).v
 	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	cp $(PNR_DIR)/reports/spare_cells.csv $(VIEWS_DIR)/$(DESIGN_TOP)_spares.csv
 	$(PYTHON) scripts/views_readme.py $(VIEWS_DIR) --top $(DESIGN_TOP) --corners $(VIEW_CORNERS) \
 	  --modes $(VIEW_MODES) > $(VIEWS_DIR)/README.txt
 	@missing=0; for file in $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)); do \

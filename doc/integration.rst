@@ -24,6 +24,7 @@ File in ``build/views/``       Content
 ``colobus_chnl_CORNER.spef``   parasitics at SS, TT and FF
 ``colobus_chnl_CORNER.ports``  the block's own slack of each port path and its clock references, at each corner
 ``colobus_chnl.pins``          pin order
+``colobus_chnl_spares.csv``    spare cell groups for metal-only ECOs, with their cells by type
 ``kit/``, ``kit_command.txt``  the reduced stack and the command that wrote it
 ``README.txt``                 the files, pins on each edge and the clock insertion of each model
 =============================  ==================================================================================
@@ -81,6 +82,29 @@ notch vertical    25     M4     rx_valid, rx_i, rx_q                    x 233.57
 left              41     M4     ch_q, ch_i, ch_num, ch_valid, top       x 0.042, y from 135.996 to 4.620
                                 to bottom
 ================  =====  =====  ======================================  =================================
+
+Spare cells
+-----------
+
+The block contains 89 groups of spare cells on a 27 um grid over its rows, for metal-only ECOs (see the floorplan in
+*Architecture*). ``make spare_cells`` lists them from the final DEF into ``build/pnr/reports/spare_cells.rpt`` and
+``spare_cells.csv``, and ``make views`` copies the CSV into the views as ``colobus_chnl_spares.csv``. The CSV has one
+header line and one line a group:
+
+==============================  ================================================================================
+Column                          Content
+==============================  ================================================================================
+``group``                       group number, from the lower left, row by row
+``x_um``, ``y_um``              middle of the bounding box of the group's cells, in um from the block's origin
+``width_um``, ``height_um``     size of that bounding box
+one column a cell master        the number of that master in the group, such as ``NAND2x1_ASAP7_75t_R``
+==============================  ================================================================================
+
+Every spare is named ``spare_G_KIND_I`` in the netlist, the DEF and the GDS (group G, kind such as ``nand2`` or
+``sdfh``, index I). Its inputs are tied to the group's own tie cells, ``spare_G_tie_low_0`` and
+``spare_G_tie_high_0``, on the nets ``spare_G_tie_low`` and ``spare_G_tie_high``, and its outputs are open. The
+spares add no port, path or load to the timing models. A metal-only ECO of the block is the block owner's work, and
+it changes the GDS and the netlist but never the abstract or the pins.
 
 Stack
 -----

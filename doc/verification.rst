@@ -193,5 +193,5 @@ l_utilization        utilization of the L and the placed cell count against the 
 fft_read_rule        every FFT bank output reaches a register through the 8:1 selection
 scan-shift           a pattern flushed through every chain in shift mode on the netlist
 xcheck               no control output unknown after reset, in the four-state simulator
-check_floorplan      outline, utilization, keep-outs, pin sides, macros, chains, layers
+check_floorplan      outline, utilization, keep-outs, pin sides, macros, chains, spare groups, layers
 ===================  =====================================================================

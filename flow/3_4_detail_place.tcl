@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_3_global_place
+load_stage 3_3_spare_cells
 set_thread_count $place_threads
 read_constraints $::env(FUNC_SDC)
 source $::env(RC_TCL)

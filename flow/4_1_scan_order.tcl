@@ -134,8 +134,9 @@ foreach pair $scan_swaps {
 }
 set flops {}
 set domain [dict create]
+# spare flops stay out of the chains
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
+  if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0 || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]

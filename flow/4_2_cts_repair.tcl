@@ -6,6 +6,18 @@ set_thread_count $cts_threads
 read_tree_constraints
 set_wires_and_cells
 
+# the spare flops, free while the tree was built, are held from here on
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend spare_flops [$inst getName]
+  }
+}
+if {[llength $spare_flops] == 0} {
+  fail "no spare flops found"
+}
+set_dont_touch [get_cells $spare_flops]
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -128,6 +128,34 @@ set other_threads 4
 set place_density 0.38
 set place_seed 1
 
+# spare cells
+# A group stands in every square of this pitch, in um, so that every cell lies within about 29 um of wire of one
+set spare_pitch 27.0
+set spare_prefix spare_
+# kind, master, count and the level its inputs are tied to. The kit has no 2:1 mux cell, so AO22 and an
+# inverter make one.
+set spare_cells {
+  {sdfh     SDFHx1_ASAP7_75t_R  1 low}
+  {sdfh_lvt SDFHx1_ASAP7_75t_L  1 low}
+  {nand2    NAND2x1_ASAP7_75t_R 3 high}
+  {nor2     NOR2x1_ASAP7_75t_R  3 low}
+  {inv      INVx1_ASAP7_75t_R   3 low}
+  {inv2     INVx2_ASAP7_75t_R   1 low}
+  {aoi22    AOI22x1_ASAP7_75t_R 2 low}
+  {oai22    OAI22x1_ASAP7_75t_R 2 high}
+  {xor2     XOR2x2_ASAP7_75t_R  2 low}
+  {ao22     AO22x1_ASAP7_75t_R  2 low}
+  {buf      BUFx2_ASAP7_75t_R   2 low}
+  {buf4     BUFx4_ASAP7_75t_R   1 low}
+}
+set spare_tie_cells {low TIELOx1_ASAP7_75t_R high TIEHIx1_ASAP7_75t_R}
+# a group fills rows of this width, in um, and keeps this far from the ends of its rows
+set spare_group_width 4.32
+set spare_group_rows 4
+set spare_edge_clearance 1.0
+# how far legalization may move a spare off its group's footprint, in um
+set spare_spread 3.0
+
 # timing
 set report_path_count 10
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow spare_grid.tcl]
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
@@ -467,7 +468,7 @@ check "scan chains" {
     if {[string match DFF* $master]} {
       error "[$inst getName] ($master) is no scan flop"
     }
-    if {[string match SDF* $master]} {
+    if {[string match SDF* $master] && ![string match $spare_prefix* [$inst getName]]} {
       lappend scan_flops $inst
     }
   }
@@ -543,6 +544,134 @@ check "scan chains" {
     }
   }
   format "%d chains of %d to %d flops, %d lockup latches, every scan flop on %s" $scan_chain_count $shortest $longest $lockups $scan_enable_port
+}
+
+# spare cell groups
+check "spare cell groups" {
+  set anchors [spare_anchors $block]
+  set kinds [dict create]
+  foreach entry $spare_cells {
+    lassign $entry kind master count level
+    dict set kinds $kind [list $master $count $level]
+  }
+  dict for {level master} $spare_tie_cells {
+    dict set kinds tie_$level [list $master 1 {}]
+  }
+  set per_group 0
+  dict for {kind entry} $kinds {
+    incr per_group [lindex $entry 1]
+  }
+
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_prefix* $name]} {
+      continue
+    }
+    if {![regexp "^${spare_prefix}(\\d+)_(.+)_(\\d+)\$" $name -> group kind index]} {
+      error "$name is not named as a spare's group, kind and index"
+    }
+    dict lappend groups $group [list $inst $kind]
+  }
+  set missing {}
+  for {set group 0} {$group < [llength $anchors]} {incr group} {
+    if {![dict exists $groups $group]} {
+      lassign [lindex $anchors $group] x y
+      lappend missing "group $group at ($x, $y)"
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "[llength $missing] of [llength $anchors] groups missing: [join [lrange $missing 0 4] {, }]"
+  }
+  if {[dict size $groups] != [llength $anchors]} {
+    error "[dict size $groups] groups of spares where the grid holds [llength $anchors]"
+  }
+
+  set row_height [expr {double([[[lindex [$block getRows] 0] getBBox] yMax] - [[[lindex [$block getRows] 0] getBBox] yMin]) / $dbu}]
+  set spread [expr {$spare_spread * $dbu}]
+  dict for {group members} $groups {
+    lassign [lindex $anchors $group] x y
+    set left [expr {($x - $spare_group_width / 2.0) * $dbu - $spread}]
+    set right [expr {($x + $spare_group_width / 2.0) * $dbu + $spread}]
+    set bottom [expr {$y * $dbu - $spread}]
+    set top [expr {($y + $spare_group_rows * $row_height) * $dbu + $spread}]
+    set counts [dict create]
+    foreach member $members {
+      lassign $member inst kind
+      if {![dict exists $kinds $kind]} {
+        error "[$inst getName] is of no spare kind"
+      }
+      lassign [dict get $kinds $kind] master count level
+      if {[[$inst getMaster] getName] ne $master} {
+        error "[$inst getName] is a [[$inst getMaster] getName], not a $master"
+      }
+      dict incr counts $kind
+      set box [$inst getBBox]
+      if {[$box xMin] < $left || [$box xMax] > $right || [$box yMin] < $bottom || [$box yMax] > $top} {
+        error "[$inst getName] lies more than $spare_spread um off its group's rows at ($x, $y)"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          if {[string match tie_* $kind]} {
+            continue
+          }
+          if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            error "the output [$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+          }
+        } elseif {[$iterm isInputSignal]} {
+          set tie "${spare_prefix}${group}_tie_${level}_0"
+          set driver {}
+          if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+              if {[$other isOutputSignal]} {
+                set driver [[$other getInst] getName]
+              }
+            }
+          }
+          if {$driver ne $tie} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not tied to $tie"
+          }
+        }
+      }
+    }
+    dict for {kind entry} $kinds {
+      set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+      if {$found != [lindex $entry 1]} {
+        error "group $group holds $found $kind, not [lindex $entry 1]"
+      }
+    }
+  }
+
+  # farthest point of the rows from a group's middle, along the wire
+  set centres {}
+  foreach anchor $anchors {
+    lassign $anchor x y
+    lappend centres [list $x [expr {$y + $spare_group_rows * $row_height / 2.0}]]
+  }
+  set farthest 0.0
+  set step [expr {8 * $row_height}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {fmod($y / $row_height + 0.01, 8) > 1} {
+      continue
+    }
+    for {set x [expr {double([$box xMin]) / $dbu}]} {$x <= double([$box xMax]) / $dbu} {set x [expr {$x + $step}]} {
+      set nearest 1e9
+      foreach centre $centres {
+        set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+      }
+      set farthest [expr {max($farthest, $nearest)}]
+    }
+  }
+  # an ECO wire's reach in the floorplan's derivation
+  set reach 29.0
+  if {$farthest > $reach} {
+    error [format "a row point lies %.1f um of wire from the nearest group, over %.1f um" $farthest $reach]
+  }
+  format "%d groups of %d cells at a pitch of %s um, complete, tied and within %s um of their rows, every row point within %.1f um of wire of one (limit %.1f)" \
+    [llength $anchors] $per_group $spare_pitch $spare_spread $farthest $reach
 }
 
 check "routing layers" {

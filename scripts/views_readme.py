@@ -2,6 +2,7 @@
 """Write the README of a views folder: its files, the pins on each edge and the clock insertion the models assume."""
 
 import argparse
+import csv
 import re
 import subprocess
 import sys
@@ -52,6 +53,7 @@ def main():
         (f"{top}.gds", "layout merged with the standard cells; the SRAMs stay as empty cells"),
         (f"{top}.v", "routed gate netlist"),
         (f"{top}.pins", "pin order along the L's edges"),
+        (f"{top}_spares.csv", "spare cell groups for metal-only ECOs: middle of each group in um, cells by type"),
     ]
     files += [(f"{top}_{mode}.sdc", f"constraints of mode {mode}, resolved on this layout") for mode in args.modes]
     for corner in args.corners:
@@ -87,6 +89,11 @@ def main():
             straps[net] += 1
     lines.append("Supply pins, M7 straps under the bumps: "
                  + ", ".join(f"{net} {count}" for net, count in straps.items()))
+    spares = list(csv.reader(read(views / f"{top}_spares.csv").splitlines()))
+    if len(spares) < 2 or spares[0][:3] != ["group", "x_um", "y_um"]:
+        sys.exit(f"views_readme: {top}_spares.csv lists no spare groups")
+    cells = sum(int(count) for row in spares[1:] for count in row[5:])
+    lines.append(f"Spare cells: {len(spares) - 1} groups, {cells} cells, inputs tied and outputs open")
     lines.append("")
 
     # clock insertion

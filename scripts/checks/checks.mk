@@ -64,4 +64,11 @@ own-check-cases:
 	$(call expect_miss,$(CHECKS_PYTHON) scripts/checks/fft_read_rule.py $(CASES)/fft_read_register.v $(LIB_FILES))
 	$(CHECKS_PYTHON) $(CASES)/fft_read_netlist.py $(CHECKS_DIR)/fft_read_selection.v
 	$(CHECKS_PYTHON) scripts/checks/fft_read_rule.py $(CHECKS_DIR)/fft_read_selection.v $(LIB_FILES)
+	$(CHECKS_PYTHON) $(CASES)/spare_group_removed.py $(CHECKS_DEF) $(CHECKS_DIR)/spare_group_removed.def \
+	  --prefix '$(SPARE_PREFIX)'
+	@out=$$(CHECK_DEF=$(CHECKS_DIR)/spare_group_removed.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl 2>&1); \
+	  status=$$?; grep -E '^(PASS|FAIL) |^check_floorplan' <<< "$$out"; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL spare cell groups: 1 of ' <<< "$$out" \
+	      || [ $$(grep -c '^FAIL ' <<< "$$out") -ne 1 ]; then \
+	    echo "own-check-cases: the placed design without a spare group was not caught"; exit 1; fi
 	$(MAKE) --no-print-directory macro_duty-bad
