@@ -160,6 +160,49 @@ channel's centre. The FFT engine, at about 62,800 cells the largest unit (see *S
 much of the body, so the longest read wire is about 340 um. The read rule is still met in timing, with at least 128 ps to spare at
 placement, because each read register sits behind the 8:1 selection alone.
 
+Spare cells are placed in groups over the rows of the L for later metal-only ECOs. A group stands in every square of a
+27 um grid centred on the die, at the square's centre, or where macros, their halos or the notch take the centre, at the
+nearest point of the square whose rows are free. Squares with no free rows hold none. The grid gives 89 groups of 25
+cells each, 2,225 cells and 262 um2, which is 1.6% of the standard-cell area, and the utilization of the L at placement
+is 48.9%, against 48.5% for the same placement without them. Each group is placed in four rows of up to 4.32 um after
+global placement, so legalization moves only a few neighbours:
+
+===========================  =====  ===========  ===========================================================
+Cell                         Count  Inputs tied  Use
+===========================  =====  ===========  ===========================================================
+SDFHx1, RVT and LVT          1 + 1  low          register, the design's own flop type, outside the chains
+NAND2x1                      3      high         NAND2, or an inverter with one input cut free
+NOR2x1                       3      low          NOR2, or an inverter
+INVx1, INVx2                 3 + 1  low          inverter
+AOI22x1                      2      low          AOI22, or NAND2 with one pair left tied
+OAI22x1                      2      high         OAI22, or NOR2 with one pair left tied
+XOR2x2                       2      low          XOR2, XNOR2 with an inverter, or a switchable inverter
+AO22x1                       2      low          2:1 mux with an inverter on the select, since the kit has none
+BUFx2, BUFx4                 2 + 1  low          buffer
+TIELOx1, TIEHIx1             1 + 1               tie cells of the group, and spare constants
+===========================  =====  ===========  ===========================================================
+
+Each input is tied to the level at which the other inputs keep control, so that a NAND2 or NOR2 becomes an inverter, and
+an AOI22 or OAI22 a NAND2 or NOR2, when only some of its inputs are reconnected. The outputs are left open, and the
+flops' clock, scan enable, scan input and data are tied low, so the spare flops are on neither the clock tree nor a scan
+chain. The flow holds the gates, buffers and tie cells with set_dont_touch from the moment they are placed, and the
+flops once the clock tree is built, because the tree builder stops on a flop under dont_touch. Repair, hold buffering
+and the ECO stages therefore neither remove nor resize a spare, and legalization may move one by a few sites.
+
+The pitch follows from the reach of an ECO wire. An x1 spare that drives a wire and one input of about
+0.9 fF must keep its output transition under 100 ps at SS, a tenth of the dsp_clk period. The weakest cell of a group,
+OAI22x1, reaches 100 ps (rising, from a 20 ps input) at 5.88 fF, which leaves 4.96 fF for wire. At the 0.173 fF/um
+that the flow estimates for signal wires, that is 28.7 um of wire, whose own RC delay (0.032 kohm/um) is about
+2 ps. The cell's delay then rises from 23 ps to 55 ps, which a path with that much slack can take. On a square grid
+of pitch p every point lies within half the pitch's diagonal of a square's centre, which is at most p of wire. A
+group spans about 2 um either side of its centre, so the pitch is 27 um (100 rows), and every cell lies within about
+29 um of wire of the farthest cell of its nearest group. The floorplan check measures the largest wire distance
+from the rows to a group's centre and fails above 29 um (28.1 um on the placed design).
+
+A metal-only ECO takes the cells it needs from the group nearest the change. The tie connection of each input that
+it uses is cut on the metal layers, the input is joined to its new net and the open output to its loads, and the
+base layers stay as they are. The flow marks none of this now, and a spare stays unused until such an ECO.
+
 Power grid and stack
 --------------------
 
@@ -185,9 +228,40 @@ core's M5 straps crossed each bank with one or two straps of a net.
 Clock tree
 ----------
 
-dsp_clk enters near the middle of the bottom edge, with hclk beside it. The tree builder balances each clock's
-registers and the branches behind the clock gates. Two kinds of sink are taken off before the tree is built and hung
-on it afterwards, each group on a buffer of its own.
+dsp_clk enters near the middle of the bottom edge, at (179.7, 0) um, with hclk beside it. The tree builder balances
+each clock's registers and the branches behind the clock gates. Two kinds of sink are taken off before the tree is
+built and hung on it afterwards, each group on a buffer of its own.
+
+The insertion of the dsp_clk tree is budgeted from the placed registers, the libraries and the wire values
+(``make tree_budget``). The registers' centre lies at (152.3, 79.4) um, 107 um of Manhattan path from the clock pin,
+and the farthest register, at the lower right end of the short leg, 261 um beyond it. With 10% for routing's
+detours, the longest path from the pin is 404 um. The trunk runs on M6 across and M7 up and down, at 12.2 ohm/um
+and 0.162 fF/um on average, against about 20 ohm/um on M4 and M5. The straps take at most 25% of either layer's
+tracks (21.8% of M7 in run signoff-7), which leaves both with room for a trunk at double spacing. Every tree cell is
+an LVT buffer (BUFx4, BUFx8 and BUFx12). A repeated BUFx12 stage has its least delay per um within 60 ps of slew at
+150 um, 0.44 ps/um at SS.
+
+A leaf meets the tree builder's slew aim at the registers (42 ps at SS) with about 40 registers, so the 17,481
+dsp_clk registers need about 450 leaves and five levels of four branches above them. Five inner stages then cover the
+404 um, each about 81 um long with twice that length of wire on its net. The datapath clock gates of the WOLA, FFT
+engine and Farrow each drive the buffer of their own branch beside them, a stage of 38 ps at SS that the tree builder
+balances by hanging the gate a level higher. An SRAM's gate stands on the SRAM's own branch, whose arrival is set by
+the lead below. The expected insertion, without the late derate as the mean of the early and late arrivals has it:
+
+======  ========  ==========  ========  ===========  ==========
+Corner  Root      Inner       Leaf      Insertion    Late (5%)
+======  ========  ==========  ========  ===========  ==========
+SS      23.9 ps   299.4 ps    65.9 ps   389.1 ps     408.6 ps
+TT      18.6 ps   236.6 ps    53.6 ps   308.8 ps     324.3 ps
+FF      15.4 ps   200.8 ps    47.1 ps   263.3 ps     276.4 ps
+======  ========  ==========  ========  ===========  ==========
+
+The registers' mean arrival must therefore stay within 389 ps at SS in sign-off, below the 480 ps that the
+integration allows. The tree builder's own long-wire buffering keeps every tree net within 75 ps of slew at SS. Slews
+at SS run 1.25 to 1.6 times those at TT, so the register clock pins stay within their 60 ps at TT. Only a net that misses
+75 ps, such as the wire from the tree to an SRAM's gate, gets repeaters (BUFx8), at most 100 um apart, on the way
+from its driver to the pins that miss. A blanket repair of every clock wire over 50 um, as release 1.2 had, put
+65 buffers between the trunk's levels and the registers 136 ps later.
 
 The port registers of dsp_clk must lie within 50 ps of the mean arrival of all dsp_clk registers at every corner, the
 mean to which the port budgets count. They sit at the die's two ends:
@@ -196,8 +270,8 @@ each of the eight scan chains, which count among the scan_in ports' registers. I
 at SS (run signoff-4). They are split into groups of at most 14 registers spanning at most 40 um of their edge, and
 each chain's first flip-flop forms a group of its own. A group's buffer stands at the group and is driven by a feed
 buffer beside a tree buffer, at the level whose arrival comes nearest a point 10 ps ahead of the mean arrival of all
-dsp_clk registers. That mean is taken again before each choice of level, because the repair of the tree's long wires
-after it is built moves it about 100 ps later (run route-6), and the estimates on placed wires forecast the
+dsp_clk registers. That mean is taken again before each choice of level, because the repeaters on the groups' own wires and
+on the nets they load move it later (about 10 ps in run route-8), and the estimates on placed wires forecast the
 extraction, so that the routed mean lands within 4 ps of the estimated one. Groups more than half a trim ahead of
 their aim then get trim buffers (BUFx2, about 24 ps each at SS) ahead of their buffers. On the routed wires the ECO
 stage gives each group the number of trims that brings it nearest the mean of all dsp_clk registers at SS and FF, or
