@@ -225,6 +225,35 @@ tree_budget: $(PNR_DIR)/3_4_detail_place.done
 	$(PYTHON) scripts/clocks/tree_budget.py $(PNR_DIR)/3_place.def $(RC_TCL) $(dir $(firstword $(LIB_FILES))) \
 	  | tee $(PNR_DIR)/reports/tree_budget.rpt
 
+# hold to every output in each mode at FF on the routed layout, one mode a session, and the check of the reports
+# against OUTPUT_HOLD_MIN_PS; a mode that times no path to an output reports it untimed
+OUTPUT_HOLD_MODES ?= func shift
+OUTPUT_HOLD_MIN_PS ?= 5
+OUTPUT_HOLD_REPORTS = $(foreach mode,$(OUTPUT_HOLD_MODES),$(PNR_DIR)/reports/output_hold_$(mode)_FF.rpt)
+CHECK_OUTPUT_HOLD = $(CHECKS_PYTHON) scripts/checks/output_hold.py --modes $(OUTPUT_HOLD_MODES)
+.PHONY: output_hold output_hold-bad
+output_hold: | $(PNR_DIR)/reports
+	$(call tool_required,PNR)
+	@rm -f $(OUTPUT_HOLD_REPORTS)
+	@for mode in $(OUTPUT_HOLD_MODES); do \
+	  OUTPUT_HOLD_DB=$(REPORT_DB) OUTPUT_HOLD_SPEF=$(REPORT_SPEF) OUTPUT_HOLD_MODE=$$mode OUTPUT_HOLD_CORNER=FF \
+	    OUTPUT_HOLD_LIBS="$(REPORT_LIB_FILES_FF)" OUTPUT_HOLD_SDC=constraints/$$mode.sdc \
+	    OUTPUT_HOLD_REPORT=$(PNR_DIR)/reports/output_hold_$${mode}_FF.rpt \
+	    $(PNR) -exit scripts/timing/output_hold.tcl > $(PNR_DIR)/logs/output_hold_$${mode}_FF.log 2>&1 & \
+	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	[ $$failed -eq 0 ] || { tail -5 $(PNR_DIR)/logs/output_hold_*.log; exit 1; }
+	$(CHECK_OUTPUT_HOLD) --min-ps $(OUTPUT_HOLD_MIN_PS) $(OUTPUT_HOLD_REPORTS)
+
+# the check on the same reports must miss a limit of 100 ps and refuse a report cut short
+OUTPUT_HOLD_CUT = $(PNR_DIR)/reports/output_hold_cut.rpt
+output_hold-bad:
+	$(call expect_miss,$(CHECK_OUTPUT_HOLD) --min-ps 100 $(OUTPUT_HOLD_REPORTS))
+	head -n -1 $(firstword $(OUTPUT_HOLD_REPORTS)) > $(OUTPUT_HOLD_CUT)
+	@out=$$($(CHECK_OUTPUT_HOLD) --min-ps $(OUTPUT_HOLD_MIN_PS) $(OUTPUT_HOLD_CUT) \
+	    $(wordlist 2,$(words $(OUTPUT_HOLD_REPORTS)),$(OUTPUT_HOLD_REPORTS)) 2>&1); status=$$?; echo "$$out"; \
+	  if [ $$status -eq 0 ] || ! grep -q ': FAIL cannot run' <<< "$$out"; then \
+	    echo "$@: the report cut short was not refused"; exit 1; fi
+
 # arrivals along the dsp_clk tree, level by level, on the tree stage's estimated wires and on the routed layout's
 # extraction, at SS and FF, joined into one table; TREE_RULES= estimates from the LEF, as the flow did before it
 # read the extraction rules
@@ -501,7 +530,7 @@ signoff:
 	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1); \
 	if [[ "$$verdict" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; failed=1; fi; \
 	printf '%-12s %s  %s\n' signoff $$result "$${verdict:-no verdict line}" >> $(SIGNOFF_SUMMARY); \
-	for step in own-checks scan-shift xcheck; do \
+	for step in own-checks output_hold scan-shift xcheck; do \
 	  case $$step in \
 	    own-checks) options="CHECKS_NETLIST=$(PNR_DIR)/final.v CHECKS_DEF=$(PNR_DIR)/final.def \
 	      CHECKS_ABSTRACT=$(PNR_DIR)/$(DESIGN_TOP).lef" ;; \

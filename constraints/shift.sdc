@@ -69,7 +69,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports dsp_rst_n]
 set_false_path -hold -from [get_ports dsp_rst_n]
 
 # hclk to dsp_clk
-# in shift every flip-flop takes its scan input, and the chains pass between the clocks only from dsp_clk to hclk,
-# through the lockup latch, so the functional paths from hclk into dsp_clk registers carry nothing whose hold
-# matters; scan_out keeps its hold check
-set_false_path -hold -from [get_clocks hclk] -to [all_registers -clock dsp_clk]
+# in shift every flip-flop takes its scan input, and no chain links an hclk flip-flop straight to a dsp_clk one, so
+# the functional paths from hclk's flip-flops into dsp_clk registers carry nothing whose hold matters; the chain that
+# comes back from hclk passes a lockup latch, which is left out here and keeps its hold check, as scan_out does
+set_false_path -hold -from [all_registers -clock hclk -edge_triggered] -to [all_registers -clock dsp_clk]

@@ -295,9 +295,15 @@ buffers stood on scan inputs. A stage after the tree therefore orders the chains
 cell that drives their clock (a tree buffer or a clock gate), orders the groups in 15 um bands, left to right and
 back, dsp_clk first and hclk last, and the flops within a group nearest first. The path is cut into eight stretches of
 the chains' former lengths, so they stay within one flop of each other, and each chain's first flop, which hangs in
-its own port group, keeps its place at the head of the stretch that starts nearest it. A chain passes from dsp_clk to
-hclk at most once, with a lockup latch there, and a link longer than 30 um gets a buffer, so that a long scan wire
-does not load a functional QN net.
+its own port group, keeps its place at the head of the stretch that starts nearest it. A link longer than 30 um gets
+a buffer, so that a long scan wire does not load a functional QN net.
+
+Every scan output's budget counts from the mean arrival of dsp_clk, and hclk's registers are clocked about 135 ps
+ahead of it at FF, so no chain may end on an hclk flop. The stretch that holds hclk's flops would end on them, so its
+chain passes to hclk and back again, with a lockup latch at each change of clock, and ends on the dsp_clk group whose
+flops lie nearest its scan output. Each latch (DLLx1) takes the clock of the flop that feeds it and is open only while
+that clock is low, so in the shift mode the data reach the next flop half a period after the edge that launched them.
+No chain ends on a synchronizer's first stage.
 
 Hold repair
 -----------

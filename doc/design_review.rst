@@ -137,10 +137,14 @@ margins) by a reviewer who had no part in them, on the layout of run route-7.
        counts from. Every flow session reads hold to the outputs as untimed, so no stage repairs the path. In the shift
        mode at FF, own timing on route-7 read scan_out[7] at +5.2 ps against the 5 ps that release 1.2 keeps, with
        only the buffers of the chain's last link and the output buffer covering it.
-     - None in release 1.2: sign-off reads the path at +43.1 ps, and the difference from the own timing was not
-       traced. The path stays one that no flow session times. A later layout can repair hold in the shift mode at FF
-       with the ports timed, or end the hclk stretch of chain 7 before its last flops.
-     - Sign-off's output_hold/shift/FF item: +43.1 ps in run signoff-7.
+     - The chain order after the tree ends every chain on dsp_clk. The chain that reaches hclk comes back through a
+       second lockup latch and ends on the dsp_clk group nearest its scan output. The difference from sign-off lies
+       in the budgets' reference register: the own timing holds an output against its late clock arrival and
+       sign-off against its early one, 41 ps apart at FF on a path launched on hclk, which shares no clock path with
+       the reference. The review's reading also took the constraints before the parasitics, which put the reference
+       on a register 5 ps later than the one nearest the mean.
+     - ``make output_hold``: every output at least +5 ps at FF in both modes, in the flow's own timing on the routed
+       layout. Sign-off's output_hold items.
    * - DR-17
      - minor
      - The post-tree hold margin of 8 ps was derived as 5 ps and 3 ps of estimate error, from two figures that add to

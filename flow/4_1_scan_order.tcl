@@ -226,8 +226,8 @@ foreach inst $flops {
   }
 }
 
-# Groups in bands, left to right and back, each clock domain in turn. The heads' domain goes first, so that a chain
-# passes between the clocks once at most and only in the direction the lockup latches are made for.
+# Groups in bands, left to right and back, each clock domain in turn, the heads' domain first. The chain that reaches
+# the other domain comes back to the heads' domain for its last flops (below).
 set band [expr {$scan_order_band_height * $dbu}]
 set head_domain [dict get $domain [lindex $heads 0]]
 set domains [concat [list $head_domain] [lsearch -all -inline -not -exact [lsort -unique [dict values $domain]] $head_domain]]
@@ -323,6 +323,39 @@ proc best_assignment {costs stretch taken cost best} {
 }
 set assignment [lindex [best_assignment $costs 0 {} 0 {}] 1]
 
+# The scan outputs' budgets count from the mean arrival of the heads' clock, dsp_clk, and hclk's flops are clocked
+# about 135 ps ahead of it at FF. A chain that would end in another domain ends instead on the heads' clock group
+# nearest its scan output, moved behind the other domain's flops with a second lockup latch.
+proc tail_group {members output} {
+  set groups [dict create]
+  foreach inst [lrange $members 1 end] {
+    if {[dict get $::domain $inst] eq $::head_domain} {
+      dict lappend groups [clock_driver $inst] $inst
+    }
+  }
+  set best {}
+  set best_distance {}
+  dict for {driver group} $groups {
+    set free 0
+    set x 0.0
+    set y 0.0
+    foreach inst $group {
+      if {![dict exists $::first_stages $inst]} {
+        set free 1
+      }
+      lassign [location $inst] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+    set d [distance [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]] $output]
+    if {$free && ($best_distance eq {} || $d < $best_distance)} {
+      set best $group
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
 # none ends on a synchronizer's first stage
 set chains [lrepeat $scan_chain_count {}]
 set start 0
@@ -330,10 +363,26 @@ foreach chain $assignment {
   set length [lindex $lengths $chain]
   set members [concat [list [lindex $heads $chain]] [lrange $order $start [expr {$start + $length - 1}]]]
   set start [expr {$start + $length}]
+  if {[dict get $domain [lindex $members end]] ne $head_domain} {
+    set tail [tail_group $members [lindex $outputs $chain]]
+    if {$tail eq {}} {
+      fail "chain $chain holds no flop on $head_domain to end on"
+    }
+    set rest {}
+    foreach inst $members {
+      if {$inst ni $tail} {
+        lappend rest $inst
+      }
+    }
+    set members [concat $rest $tail]
+    puts "chain $chain ends on the [llength $tail] flops of [clock_driver [lindex $tail 0]] after\
+ [[lindex $rest end] getName]"
+  }
   set last [expr {[llength $members] - 1}]
   if {[dict exists $first_stages [lindex $members $last]]} {
     for {set other [expr {$last - 1}]} {$other > 0} {incr other -1} {
-      if {![dict exists $first_stages [lindex $members $other]]} {
+      if {![dict exists $first_stages [lindex $members $other]]
+          && [dict get $domain [lindex $members $other]] eq [dict get $domain [lindex $members $last]]} {
         set swap [lindex $members $other]
         lset members $other [lindex $members $last]
         lset members $last $swap
