@@ -85,7 +85,8 @@ foreach group $port_groups {
 puts "[llength $port_chunks] groups of port registers taken off [$root_net getName]"
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
+  -sink_clustering_max_diameter $cts_cluster_diameter
 
 proc is_tree_buffer {inst} {
   return [expr {[lsearch -exact $::cts_buffers [[$inst getMaster] getName]] >= 0 \
@@ -187,7 +188,7 @@ proc nearest_leaf {net x y} {
 }
 
 # A clock net whose pins see more than the slew limit at the slow corner gets repeaters on the way from its driver
-# to those pins, at most clock_wire_limit apart. The blanket repair of every wire over 50 um that stood here
+# to those pins, at most clock_wire_limit apart in a straight line. The blanket repair of every wire over 50 um that stood here
 # before put 65 buffers between the trunk's levels and the registers 136 ps later.
 proc repair_clock_slew {} {
   set block [ord::get_db_block]
@@ -212,6 +213,26 @@ proc repair_clock_slew {} {
       continue
     }
     set driver [net_driver $net]
+
+    # On a tree net the repeater takes over the groups' heads and feeds that load it, so that the tree's own
+    # buffers keep their depth. A tree net with no such load gets a stronger driver instead.
+    if {$driver ne {} && ![string match clock_* [[$driver getInst] getName]]} {
+      set late {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clock_* [[$iterm getInst] getName]]} {
+          lappend late $iterm
+        }
+      }
+      if {[llength $late] == 0} {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ne $::cts_root_buffer} {
+          puts "[$net getName]: [[$inst getMaster] getName] [$inst getName] sized up to $::cts_root_buffer for slew"
+          $inst swapMaster [[ord::get_db] findMaster $::cts_root_buffer]
+          incr repaired
+        }
+        continue
+      }
+    }
     if {$driver ne {}} {
       set origin [[$driver getInst] getBBox]
       lassign [list [$origin xCenter] [$origin yCenter]] x0 y0
