@@ -195,13 +195,22 @@ OAI22x1, reaches 100 ps (rising, from a 20 ps input) at 5.88 fF, which leaves 4.
 that the flow estimates for signal wires, that is 28.7 um of wire, whose own RC delay (0.032 kohm/um) is about
 2 ps. The cell's delay then rises from 23 ps to 55 ps, which a path with that much slack can take. On a square grid
 of pitch p every point lies within half the pitch's diagonal of a square's centre, which is at most p of wire. A
-group spans about 2 um either side of its centre, so the pitch is 27 um (100 rows), and every cell lies within about
-29 um of wire of the farthest cell of its nearest group. The floorplan check measures the largest wire distance
-from the rows to a group's centre and fails above 29 um (28.1 um on the placed design).
+group spans about 2 um either side of its centre, so the pitch is 27 um (100 rows), and every point of the rows lies
+within 29 um of wire of its nearest group's centre, and within about 32 um of that group's farthest cell. The
+floorplan check measures the largest wire distance from the rows to a group's centre and fails above 29 um. It
+samples every eighth row, so it can read up to about 1 um short of the worst point, which lies beside the
+coefficient bank's pin edge.
 
 A metal-only ECO takes the cells it needs from the group nearest the change. The tie connection of each input that
 it uses is cut on the metal layers, the input is joined to its new net and the open output to its loads, and the
 base layers stay as they are. The flow marks none of this now, and a spare stays unused until such an ECO.
+
+A spare flop is clocked by joining its clock pin to a leaf buffer of the intended clock and clock gate within about
+20 um. Most dsp_clk leaves sit behind the FFT engine's gate, so an ungated register may need a longer wire. In trials on the candidate layout of commit 184fe1e
+(DR-22 in *Design review*), a leaf 86 um away put a spare 15 ps after its leaf-mates at FF and raised the leaf's slew
+at SS from 34 to 54 ps, while a leaf 19 um away cost 1.4 ps of skew and 2.9 ps of slew. A spare flop far from a suitable leaf is therefore not usable
+in metal only. The ECO session releases the spare from dont_touch, leaves it off the scan chains, and times the
+change at SS and FF, with the group's BUFx2 spares as hold buffers where the new path needs them.
 
 Power grid and stack
 --------------------
@@ -257,11 +266,19 @@ FF      15.4 ps   200.8 ps    47.1 ps   263.3 ps     276.4 ps
 ======  ========  ==========  ========  ===========  ==========
 
 The registers' mean arrival must therefore stay within 389 ps at SS in sign-off, below the 480 ps that the
-integration allows. The tree builder's own long-wire buffering keeps every tree net within 75 ps of slew at SS. Slews
-at SS run 1.25 to 1.6 times those at TT, so the register clock pins stay within their 60 ps at TT. Only a net that misses
-75 ps, such as the wire from the tree to an SRAM's gate, gets repeaters (BUFx8), at most 100 um apart, on the way
-from its driver to the pins that miss. A blanket repair of every clock wire over 50 um, as release 1.2 had, put
-65 buffers between the trunk's levels and the registers 136 ps later.
+integration allows. The budget bounds the insertion and does not prescribe the tree's shape: the tree builder picks
+its own leaves and levels, and a leaf may gather its registers from up to 60 um, so that it takes the 40 or so that
+the slew aim allows where registers are sparse too. Within the builder's own span the leaves of the candidate layout of
+commit 184fe1e took 14 to 16 registers each, 979 leaves, against 531 in run route-8.
+
+The tree builder's own long-wire buffering keeps every tree net within 75 ps of slew at SS. Slews at SS run 1.25 to
+1.6 times those at TT, so the register clock pins stay within their 60 ps at TT. Only a net that misses 75 ps, such
+as the wire from the tree to an SRAM's gate, gets repeaters (BUFx8), at most 100 um apart in a straight line, on the
+way from its driver to the pins that miss. On a tree net the repeater drives only the groups' heads and feeds that
+load it, and a tree net that misses with no such load gets a BUFx12 driver, so no repeater stands between the tree's
+own levels. A blanket repair of every clock wire over 50 um, as release 1.2 had, put 65 buffers between the trunk's
+levels and the registers 136 ps later. The 75 ps rule is a repair threshold for the nets that the flow can repeat.
+Each SRAM clock pin is driven by its gate 2 um away and is held, like the registers, to 60 ps at TT.
 
 The port registers of dsp_clk must lie within 50 ps of the mean arrival of all dsp_clk registers at every corner, the
 mean to which the port budgets count. They sit at the die's two ends:
