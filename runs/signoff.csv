@@ -17,16 +17,16 @@ colobus_chnl,bench_hl_other_transfers,179
 colobus_chnl,bench_hl_transfers,320
 colobus_chnl,bench_outputs_per_kcycle,218.8
 colobus_chnl,bench_sweep_offsets,137
-colobus_chnl,cell_area_um2,16422.1
+colobus_chnl,cell_area_um2,16524.3
 colobus_chnl,core_area_um2,80546.9
 colobus_chnl,die_area_um2,80741
-colobus_chnl,excepted_endpoints,912
+colobus_chnl,excepted_endpoints,914
 colobus_chnl,exceptions,15
-colobus_chnl,hold_slack_ns,0.011491
+colobus_chnl,hold_slack_ns,0.011055
 colobus_chnl,max_delays_ns,1
 colobus_chnl,period_ns,1
-colobus_chnl,power_mw,53.2797
-colobus_chnl,setup_slack_ns,0.035854
+colobus_chnl,power_mw,53.0054
+colobus_chnl,setup_slack_ns,0.041816
 colobus_chnl,synth_cells,96614
-colobus_chnl,timed_endpoints,73776
-colobus_chnl,wire_length_um,928498
+colobus_chnl,timed_endpoints,73778
+colobus_chnl,wire_length_um,919383
