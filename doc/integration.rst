@@ -4,9 +4,8 @@ Integration
 Colobus-CHNL is handed to payload integration as a hardened block on the seven-layer stack, M1 to M7. The payload
 places sixteen copies, each with a JESD204C receive block in the notch of its L. ``make views`` writes every view
 into ``build/views/``, and ``make integration-check`` reads that folder alone in a fresh OpenROAD session, as a new
-user would. Its figures come from run signoff-7, in which a clean checkout of commit fd8784b (release 1.2) built the design
-and the views and sign-off then judged them (``SIGNOFF PASS``, and ``SIGNOFF PASS`` from the release bars on the same
-build), unless a figure names another run.
+user would. Its figures come from run signoff-8, in which a clean checkout of commit ffea866 (release 1.3) built the
+design and the views and sign-off then judged them (``SIGNOFF PASS``), unless a figure names another run.
 
 Views
 -----
@@ -36,10 +35,10 @@ to the rest of the platform. The integrator rebuilds it from its own installed p
 ``kit_command.txt``. Without the OVERLAP layer, OpenROAD drops the abstract's outline with only a warning (ODB-0176)
 and takes the whole bounding box as the block.
 
-``make views`` runs the stack checks on the folder's own files. Run signoff-7 passed both::
+``make views`` runs the stack checks on the folder's own files. Run signoff-8 passed both::
 
     check_stack: PASS: 9 files under build/views/kit name no layer above M7
-    stack_shapes: PASS no shape on M8, M9, V7 or V8 in 1 GDS (1,154,254 shapes) and 2 LEF
+    stack_shapes: PASS no shape on M8, M9, V7 or V8 in 1 GDS (1,144,437 shapes) and 2 LEF
 
 Outline and keep-outs
 ---------------------
@@ -131,14 +130,14 @@ Bumps inside the L                     20 VDD and 19 VSS (generated source point
 Straps                                 M7, 0.544 um, 2 um pitch, 12 a column, 9 columns, and 3 VSS
                                        straps along the short leg's right edge
 Static drop limit of the block         3% of 0.7 V (21 mV) on each rail, measured from the M7 bump points
-Static drop                            VDD 1.10% (7.7 mV), VSS 1.21% (8.5 mV) at FFT bank 5
-Power                                  53.28 mW at TT on the testbench's workload run (all 256 channels
+Static drop                            VDD 1.06% (7.4 mV), VSS 1.21% (8.5 mV) at FFT bank 5
+Power                                  53.01 mW at TT on the testbench's workload run (all 256 channels
                                        enabled), mode func; 42.02 mW of it in the macros
 =====================================  ===================================================================
 
 The limit of 21 mV is the block's own share, from its bump points down to the cells. The drop of the top's bump
 distribution and of the package adds to it, so the payload's own budget must leave room for both. The block uses
-8.5 mV of its share on VSS and 7.7 mV on VDD. The SRAMs count in the drop at fixed figures of 2, 3 and 5 mW and in
+8.5 mV of its share on VSS and 7.4 mV on VDD. The SRAMs count in the drop at fixed figures of 2, 3 and 5 mW and in
 the power through their typical-only views, so both figures are estimates where the SRAMs take part.
 
 The workload run configures the block over AHB and then processes five frames, 35,501 dsp_clk cycles in all. Each
@@ -158,30 +157,32 @@ as Liberty clock tree paths, which a timer counts only for a propagated clock, s
 the block's clock pins. The port budgets count from one register's clock pin near the mean arrival of all the
 clock's registers (the reference register, named in ``README.txt``).
 
-Insertion delay from run signoff-7's views, in ps, at zero input slew:
+Insertion delay from run signoff-8's views, in ps, at zero input slew:
 
 ======  ========  =========  =========  =============  ============  ============
 Corner  Clock     Tree min   Tree max   Reference      Reference     Mean of the
                                         early          late          registers
 ======  ========  =========  =========  =============  ============  ============
-SS      dsp_clk   434.8      705.8      529.6          605.8         567.9
-SS      hclk      289.3      373.1      275.7          315.6         297.4
-TT      dsp_clk   297.1      480.8      368.2          420.8         390.5
-TT      hclk      201.0      256.3      192.4          219.9         206.8
-FF      dsp_clk   219.4      353.3      275.1          313.9         289.9
-FF      hclk      150.6      190.5      145.2          165.6         155.5
+SS      dsp_clk   213.9      348.3      310.7          357.7         325.7
+SS      hclk      160.3      173.6      159.0          181.2         166.7
+TT      dsp_clk   154.2      260.2      221.6          256.4         240.7
+TT      hclk      121.9      132.4      120.7          137.2         126.7
+FF      dsp_clk   121.0      209.7      178.2          205.4         192.5
+FF      hclk      99.5       109.0      98.7           111.9         103.5
 ======  ========  =========  =========  =============  ============  ============
 
 The spread between tree min and max includes the SRAM and clock-gate branches. Each SRAM is clocked through a gate
-of its own, about 95 ps ahead of the registers that launch into it. The dsp_clk tree of release 1.2 is about 76 ps
-deeper at SS than that of release 1.1 (mean of the registers 491.6 ps in run signoff-6's views), so a top that
-balances its own tree to the block's clock pins must allow for the new figures. Sign-off holds the port registers
-within 50 ps of the mean arrival of all the clock's registers (midway between early and late, with the block's own
-wires; the table above is at zero input slew). In run signoff-7 dsp_clk's port registers lay within 13.9 ps of that
-mean at SS, 12.0 ps at TT and 11.0 ps at FF, and hclk's within 67.0, 44.2 and 31.4 ps (limit 200 ps). The worst setup
-slack of the block is +35.9 ps at SS and the worst hold slack +11.5 ps at FF (run signoff-7). A top that times the
-ports from the models sees the port registers' own distance from the reference register as the difference between
-the two.
+of its own, about 95 ps ahead of the registers that launch into it. The dsp_clk tree of release 1.3 is built of LVT
+buffers with no repeaters between its levels, and its registers' mean lies about 242 ps earlier at SS than in
+release 1.2's views (567.9 ps in run signoff-7), 150 ps earlier at TT and 97 ps earlier at FF, so a top that balances
+its own tree to the block's clock pins must allow for the new figures. The registers' arrivals at SS spread over
+29 ps on the routed layout (run route-8, own report), against 176 ps in release 1.2. Sign-off holds the port
+registers within 50 ps of the mean arrival of all the clock's registers (midway between early and late, with the
+block's own wires; the table above is at zero input slew). In run signoff-8 dsp_clk's port registers lay within
+12.8 ps of that mean at SS, 9.2 ps at TT and 6.7 ps at FF, and hclk's within 7.0, 7.0 and 6.9 ps (limit 200 ps). The
+worst setup slack of the block is +41.8 ps at SS and the worst hold slack +11.1 ps at FF, on the input rx_q[5] with
+sign-off's BUFx2 driver (run signoff-8). A top that times the ports from the models sees the port registers' own
+distance from the reference register as the difference between the two.
 
 Port budgets, in ps, against the reference register's arrival:
 
@@ -202,8 +203,11 @@ dsp_rst_n                                        none      at most 1000 to
                                                            (set_max_delay)
 ===============================================  ========  ==================  ====================
 
-In the block's own timing of run signoff-7's views, the tightest port paths are the setup of ch_num[0] (145.5 ps at
-SS) and the hold of haddr[3] (31.4 ps at SS, 20.4 ps at TT) and haddr[14] (15.5 ps at FF).
+In the block's own timing of run signoff-8's views, the tightest port paths are the setup of ch_num[2] (167.9 ps at
+SS) and the hold of rx_q[5] (21.8 ps at SS, -1.7 ps at TT and -4.9 ps at FF). Those figures leave out the block's own
+port driver, as the models do. Sign-off times the ``rx_`` inputs through a BUFx2 and passes them at every corner, so a top
+that drives ``rx_`` with a real cell must give at least 5 ps of delay to the pin at FF (release 1.2's views read no port
+below +15.5 ps).
 
 Resets
 ------
@@ -233,12 +237,13 @@ Scan
 
 Every flip-flop is a scan flip-flop, in eight chains balanced to within one flip-flop. They are stitched by placement and
 ordered again after the clock tree, so that neighbours in a chain share a clock driver.
-Run signoff-7 shifted 17,873 scan flops in 6,897 cycles, so each chain holds 2,234 or 2,235 flops. Each chain starts at
-a flip-flop on an ungated dsp_clk, whose clock sits with the port registers. scan_en selects
-the scan input of every flop, and test_mode holds every clock gate open. Both are low in the functional mode. In
-shift both are high, and dsp_clk and hclk run at 100 MHz in phase. A lockup latch (DLLx1) sits wherever a chain passes
-from dsp_clk to hclk flip-flops, so the chains pass between the clocks only in that direction. scan_out is bounded
-to 1,000 ps in the functional mode and timed to dsp_clk with a budget of 500 ps in shift.
+Run signoff-8 shifted 17,873 scan flops in 6,897 cycles, so each chain holds 2,234 or 2,235 flops. The 178 spare
+flops are on no chain. Each chain starts at a flip-flop on an ungated dsp_clk, whose clock sits with the port
+registers, and ends on a dsp_clk flip-flop, because scan_out's budget counts from dsp_clk. scan_en selects the scan
+input of every flop, and test_mode holds every clock gate open. Both are low in the functional mode. In shift both
+are high, and dsp_clk and hclk run at 100 MHz in phase. Chain 7 passes from dsp_clk to hclk and back, with a lockup
+latch (DLLx1) at each change of clock. scan_out is bounded to 1,000 ps in the functional mode and timed to dsp_clk
+with a budget of 500 ps in shift.
 
 Timing model
 ------------
@@ -258,11 +263,10 @@ The models leave out:
   is an estimate at SS and FF.
 
 The integration check measured how far the models differ from the block's own timing. It compared 640 port checks
-(setup and hold of 160 ports at SS and FF) on run signoff-7's views. The largest difference was 20.1 ps, with the model
-worse than the block on the setup of hrdata[25] at SS, and the model was at most 0.1 ps better than the block (setup
-of rx_q[10] at SS). The check
-allows 10 ps better and 50 ps worse, because a model that reads a path better than the block would hide a miss at the
-top, while one that reads it worse only costs margin. The hclk outputs take most of the difference.
+(setup and hold of 160 ports at SS and FF) on run signoff-8's views. The largest difference was 18.5 ps, with the model
+worse than the block on the hold of ch_i[6] at SS, and the model was at most 0.1 ps better than the block (hold of
+rx_i[2] at SS). The check allows 10 ps better and 50 ps worse, because a model that reads a path better than the block
+would hide a miss at the top, while one that reads it worse only costs margin.
 
 Integration check
 -----------------
@@ -281,11 +285,11 @@ receive block (a placement blockage and an obstruction on M1 to M7). It fails wh
 
 Clock ports, and ports under set_max_delay or set_false_path, are not compared. ``make integration-check-case`` runs
 the same check on a copy of the views whose abstract closes the notch, and passes only if the check reports a miss.
-On run signoff-7's views the check passed, and failed on the copy::
+On run signoff-8's views the check passed, and failed on the copy::
 
     integration_check: PASS 2 outline rectangles, 179 signal pins (left 41 bottom 113 notch_vertical 25), supply
-    straps VDD 54 VSS 57; 640 port checks at SS and FF, largest difference -20.1 ps (setup of hrdata[25] at SS), most
-    optimistic +0.1 ps (setup of rx_q[10] at SS), limits +10 and -50 ps
+    straps VDD 54 VSS 57; 640 port checks at SS and FF, largest difference -18.5 ps (hold of ch_i[6] at SS), most
+    optimistic +0.1 ps (hold of rx_i[2] at SS), limits +10 and -50 ps
 
     outline rectangle (0.000, 0.000, 359.424, 224.640) covers the notch (233.712, 123.660, 359.424, 224.640)
     integration_check: FAIL 9 findings; 1 outline rectangles, ...
