@@ -219,6 +219,15 @@ tree_report: | $(PNR_DIR)/reports
 	  grep ERROR $(PNR_DIR)/logs/tree_report_$$corner.log; done; \
 	[ $$failed -eq 0 ] || echo "tree_report: FAIL"; exit $$failed
 
+# the report must miss a slew limit of 30 ps at TT, which the registers' and the SRAMs' clock pins exceed
+.PHONY: tree_report-bad
+tree_report-bad:
+	@out=$$($(MAKE) --no-print-directory tree_report TREE_SLEW_LIMIT=30 2>&1); status=$$?; echo "$$out"; \
+	  if [ $$status -eq 0 ] || ! grep -qP '\t30\tFAIL$$' <<< "$$out" || grep -q ERROR <<< "$$out"; then \
+	    echo "$@: the limit of 30 ps was not missed"; exit 1; fi; \
+	  echo "$@: the limit of 30 ps was missed, as it should be"
+	@$(MAKE) --no-print-directory tree_report > /dev/null
+
 # the clock tree's insertion budget at SS, TT and FF, from the placed design, the libraries and the wire values
 .PHONY: tree_budget
 tree_budget: $(PNR_DIR)/3_4_detail_place.done
