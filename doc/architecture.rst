@@ -164,7 +164,7 @@ Spare cells are placed in groups over the rows of the L for later metal-only ECO
 27 um grid centred on the die, at the square's centre, or where macros, their halos or the notch take the centre, at the
 nearest point of the square whose rows are free. Squares with no free rows hold none. The grid gives 89 groups of 25
 cells each, 2,225 cells and 262 um2, which is 1.6% of the standard-cell area, and the utilization of the L at placement
-is 48.9%, against 48.5% for the same placement without them. Each group is placed in four rows of up to 4.32 um after
+is 48.9%, against 48.5% for the same placement without them (run route-8). Each group is placed in four rows of up to 4.32 um after
 global placement, so legalization moves only a few neighbours:
 
 ===========================  =====  ===========  ===========================================================
@@ -288,7 +288,7 @@ at SS (run signoff-4). They are split into groups of at most 14 registers spanni
 each chain's first flip-flop forms a group of its own. A group's buffer stands at the group and is driven by a feed
 buffer beside a tree buffer, at the level whose arrival comes nearest a point 10 ps ahead of the mean arrival of all
 dsp_clk registers. That mean is taken again before each choice of level, because the repeaters on the groups' own wires and
-on the nets they load move it later (about 10 ps in run route-8), and the estimates on placed wires forecast the
+on the nets they load move it later (about 15 ps in run route-8), and the estimates on placed wires forecast the
 extraction, so that the routed mean lands within 4 ps of the estimated one. Groups more than half a trim ahead of
 their aim then get trim buffers (BUFx2, about 24 ps each at SS) ahead of their buffers. On the routed wires the ECO
 stage gives each group the number of trims that brings it nearest the mean of all dsp_clk registers at SS and FF, or
@@ -315,7 +315,7 @@ the chains' former lengths, so they stay within one flop of each other, and each
 its own port group, keeps its place at the head of the stretch that starts nearest it. A link longer than 30 um gets
 a buffer, so that a long scan wire does not load a functional QN net.
 
-Every scan output's budget counts from the mean arrival of dsp_clk, and hclk's registers are clocked about 135 ps
+Every scan output's budget counts from the mean arrival of dsp_clk, and hclk's registers are clocked about 86 ps
 ahead of it at FF, so no chain may end on an hclk flop. The stretch that holds hclk's flops would end on them, so its
 chain passes to hclk and back again, with a lockup latch at each change of clock, and ends on the dsp_clk group whose
 flops lie nearest its scan output. Each latch (DLLx1) takes the clock of the flop that feeds it and is open only while

@@ -194,4 +194,10 @@ fft_read_rule        every FFT bank output reaches a register through the 8:1 se
 scan-shift           a pattern flushed through every chain in shift mode on the netlist
 xcheck               no control output unknown after reset, in the four-state simulator
 check_floorplan      outline, utilization, keep-outs, pin sides, macros, chains, spare groups, layers
+output_hold          hold at every output at least +5 ps at FF in both modes, in own timing
+tree_report          clock-pin slew at the registers and the SRAMs at most 60 ps at TT
 ===================  =====================================================================
+
+``output_hold`` and ``tree_report`` read the routed layout, so their bad inputs are a tighter limit on the same
+reports rather than a file under ``tests/cases/``: ``make output_hold-bad`` and ``make tree_report-bad`` pass only
+when the check misses. Both were run on the layout of route-8.
