@@ -146,7 +146,8 @@ scripts and the layout pictures and measured the routed candidate layout of comm
        the reference. The review's reading also took the constraints before the parasitics, which put the reference
        on a register 5 ps later than the one nearest the mean.
      - ``make output_hold``: every output at least +5 ps at FF in both modes, in the flow's own timing on the routed
-       layout. Sign-off's output_hold items.
+       layout (+34.3 ps in run route-8). Sign-off's output_hold items: +56.6 ps at FF in both modes, scan_out no
+       longer the worst (run signoff-8).
    * - DR-17
      - minor
      - The post-tree hold margin of 8 ps was derived as 5 ps and 3 ps of estimate error, from two figures that add to
