@@ -5,7 +5,9 @@ Colobus-CHNL is handed to payload integration as a hardened block on the seven-l
 places sixteen copies, each with a JESD204C receive block in the notch of its L. ``make views`` writes every view
 into ``build/views/``, and ``make integration-check`` reads that folder alone in a fresh OpenROAD session, as a new
 user would. Its figures come from run signoff-8, in which a clean checkout of commit ffea866 (release 1.3) built the
-design and the views and sign-off then judged them (``SIGNOFF PASS``), unless a figure names another run.
+design and the views and sign-off then judged them (``SIGNOFF PASS``), unless a figure names another run. The release
+bars ended ``SIGNOFF PASS`` on a rebuild of the same checkout, which wrote the same final DEF, and the integration
+check passed on the views of both builds.
 
 Views
 -----

@@ -10,7 +10,8 @@ hour.
 
 Verdict: ``SIGNOFF PASS``, 28 checks passed, none open; ``make signoff: PASS``. The own checks, the output hold check,
 the scan shift simulation and the four-state reset check passed. runs/signoff.csv holds the 31 figures that the run
-recorded.
+recorded. The release bars (``--release``) on a rebuild of the same checkout, which wrote the same final DEF:
+``SIGNOFF PASS``, 29 checks passed, the 33 record items within their tolerance (Release bars, below).
 
 ===============  =======  =======================================================================================
 Check            Verdict  Detail
@@ -136,12 +137,35 @@ The clock network fell by 0.26 mW. From the per-instance table, the buffers of t
 take 2.34 mW against 2.57 mW in signoff-7, and those behind the FFT engine's, the WOLA's and the Farrow's gates 0.49
 mW against 0.51 mW, with 674 buffers against 1,052. The LVT buffers' leakage adds about 3 uW.
 
+Release bars
+------------
+
+The build of the recorded run was lost when the machine stopped while the release bars ran on it, before they gave a
+verdict. The same checkout (ffea866, with ``runs/signoff.csv`` as the recorded run wrote it) was therefore built
+again from an empty build folder, with the flow's pinned thread counts, and wrote the same final DEF (SHA-256
+5b0d69410faa...) and a GDS of the same 1,144,437 shapes. On that build, ``make signoff SIGNOFF_ARGS=--release`` ran
+the sign-off command with ``--release`` and four cores, then the own checks, the output hold check, the scan shift
+simulation and the four-state reset check. It took 88 minutes in all, 4,648 s of them in the sign-off command. The
+command judged every check again and compared the recorded figures within their tolerance::
+
+    PASS  slack        36 of 36 items passed, 2122 s
+    PASS  clocks       16 of 16 items passed, 2929 s
+    PASS  routing      6 of 6 items passed, 4004 s
+    PASS  drc          3 of 3 items passed, 4648 s
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS colobus_chnl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff: PASS
+
+The 31 figures of ``runs/signoff.csv`` equal those of this run's report to the digits recorded, so the figures on
+this page hold for both runs, and the layout picture at its end shows the final DEF of both builds.
+
 Hand-off views
 --------------
 
 ``make views`` ran inside ``make signoff``. ``make integration-check`` on those views passed, and
 ``make integration-check-case`` failed on the copy with the notch closed, as it should. Both ran on the finished
-views while the sign-off command was still judging the build::
+views while the sign-off command was still judging the build, in the recorded run and again on the build of the
+release bars, with the same lines::
 
     integration_check: PASS 2 outline rectangles, 179 signal pins (left 41 bottom 113 notch_vertical 25), supply
     straps VDD 54 VSS 57; 640 port checks at SS and FF, largest difference -18.5 ps (hold of ch_i[6] at SS), most
