@@ -133,3 +133,6 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	  echo "log_file: eqcheck.log"; } > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -E "Verdict|error|refused" eqcheck.out; exit $$status
+
+# the ECO patch, synthesized onto the spare cells' kinds: ECO_MAP_DIR, ECO_MAP_LIBS, ECO_MAP_CELLS, ECO_MAP_RTL
+ECO_MAP ?= gatesyn tools/eco_map.tcl
