@@ -12,6 +12,7 @@ include tb/bench.mk
 include scripts/checks/checks.mk
 include scripts/scan/scan.mk
 include scripts/power/power.mk
+include eco/rev_b/rev_b.mk
 
 export PNR_DIR NETLIST TECH_LEF SC_LEF MACRO_LEFS LIB_FILES TRACKS_TCL RC_TCL FUNC_SDC CELL_AREA_UM2
 
@@ -143,11 +144,13 @@ check_floorplan: $(PNR_DIR)/3_4_detail_place.done
 
 # spare cell groups of the final layout, by group and by type, for the views and later metal-only ECOs
 SPARE_DEF ?= $(PNR_DIR)/final.def
+SPARE_REPORT_DIR ?= $(PNR_DIR)/reports
 SPARE_PREFIX = $(shell sed -n 's/^set spare_prefix \([^ ]*\)$$/\1/p' flow/settings.tcl)
 .PHONY: spare_cells
-spare_cells: $(PNR_DIR)/7_2_eco_fast_hold.done | $(PNR_DIR)/reports
+spare_cells: $(if $(filter $(PNR_DIR)/final.def,$(SPARE_DEF)),$(PNR_DIR)/7_2_eco_fast_hold.done,$(SPARE_DEF))
+	@mkdir -p $(SPARE_REPORT_DIR)
 	$(PYTHON) scripts/spare_cells.py $(SPARE_DEF) $(SC_LEF) $(MACRO_LEFS) --prefix '$(SPARE_PREFIX)' \
-	  --report $(PNR_DIR)/reports/spare_cells.rpt --csv $(PNR_DIR)/reports/spare_cells.csv
+	  --report $(SPARE_REPORT_DIR)/spare_cells.rpt --csv $(SPARE_REPORT_DIR)/spare_cells.csv
 
 # reports on a routed layout: port register clocks at each corner, and hold buffers by path class at each mode and
 # corner, with the endpoints under the hold margin as the layout stands
@@ -165,6 +168,7 @@ port_clocks: | $(PNR_DIR)/reports
 	  case $$corner in SS) libs="$(REPORT_LIB_FILES_SS)" ;; TT) libs="$(REPORT_LIB_FILES_TT)" ;; *) libs="$(REPORT_LIB_FILES_FF)" ;; esac; \
 	  PORT_CLOCKS_DB=$(REPORT_DB) PORT_CLOCKS_SPEF=$(REPORT_SPEF) PORT_CLOCKS_CORNER=$$corner PORT_CLOCKS_LIBS="$$libs" \
 	    PORT_CLOCKS_SDC=$(FUNC_SDC) PORT_CLOCKS_REPORT=$(PNR_DIR)/reports/port_clocks_$$corner.rpt \
+	    $(if $(PORT_CLOCKS_EXTRA_hclk),PORT_CLOCKS_EXTRA_hclk="$(PORT_CLOCKS_EXTRA_hclk)") \
 	    $(PNR) -exit scripts/clocks/port_clocks.tcl > $(PNR_DIR)/logs/port_clocks_$$corner.log 2>&1 & \
 	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	cat $(PNR_DIR)/reports/port_clocks_SS.rpt $(PNR_DIR)/reports/port_clocks_TT.rpt $(PNR_DIR)/reports/port_clocks_FF.rpt; \

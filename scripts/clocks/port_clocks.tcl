@@ -78,6 +78,19 @@ foreach clock {dsp_clk hclk} {
     }
   }
   lappend rows [list $clock all [llength $all] [lindex $worst 2] $mean $worst_gap [lindex $worst 1]]
+
+  # registers named on their own (an ECO's new flops), against the port registers' mean and spread
+  if {[info exists ::env(PORT_CLOCKS_EXTRA_$clock)]} {
+    foreach name $::env(PORT_CLOCKS_EXTRA_$clock) {
+      set pins [get_pins -quiet $name/CLK]
+      if {[llength $pins] != 1} {
+        puts "ERROR: no clock pin $name/CLK"
+        exit 1
+      }
+      set time [arrival [get_full_name $pins]]
+      lappend rows [list $clock extra 1 $time $mean [expr {abs($time - $mean)}] $name $worst_gap]
+    }
+  }
 }
 
 puts $out [format "%-6s %-8s %-9s %6s %9s %9s %9s" corner clock group count min_ps mean_ps max_ps]
@@ -86,6 +99,10 @@ foreach row $rows {
   if {$name eq "registers"} {
     puts $out [format "%-6s %-8s %-9s %6d %9s %9.1f %9s  port registers up to %.1f ps from the mean of all registers" \
       $corner $clock $name $count {} $mean {} $low]
+  } elseif {$name eq "extra"} {
+    lassign $row clock name count time mean gap pin limit
+    puts $out [format "%-6s %-8s %-9s %6d %9s %9.1f %9s  %s at %.1f ps, %.1f ps from the port registers' mean, %s their widest %.1f" \
+      $corner $clock $name $count {} $mean {} $pin $time $gap [expr {$gap <= $limit ? "within" : "BEYOND"}] $limit]
   } elseif {$name eq "all"} {
     puts $out [format "%-6s %-8s %-9s %6d %9s %9.1f %9s  skew %.1f ps at %s (%.1f)" $corner $clock $name $count {} $mean {} $high $pin $low]
   } else {

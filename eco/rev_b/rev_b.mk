@@ -1,0 +1,123 @@
+# Revision B: a metal-only ECO on release 1.3's routed database, built from its spare cells. Included by the top
+# Makefile. The project's own rtl/, tb/ and tests/ stay revision A's; revision B's are patched copies under
+# $(REV_B_DIR), with a design description that names them.
+
+REV_B_DIR ?= $(BUILD_DIR)/rev_b
+REV_B_PATCH_RTL ?= eco/rev_b/rtl.patch
+REV_B_PATCH_BENCH ?= eco/rev_b/bench.patch
+# revision B's directed runs, added to revision A's
+REV_B_RUNS ?=
+REV_B_JSON = $(REV_B_DIR)/design.json
+REV_B_SOURCES = $(REV_B_DIR)/sources.done
+REV_B_COPIED = rtl tb tests model
+
+# The copies are made again whenever a source or a patch changes. A patch that does not apply whole fails its target
+# and leaves no copy behind.
+PATCH_COPY = patch -p1 --forward --batch --no-backup-if-mismatch -d $(REV_B_DIR)
+REV_B_RTL = $(REV_B_DIR)/rtl.done
+$(REV_B_RTL): $(REV_B_PATCH_RTL) $(wildcard rtl/*) design.json scripts/eco/rev_design.py eco/rev_b/rev_b.mk
+	rm -rf $(REV_B_DIR)/rtl $@ $(REV_B_JSON)
+	mkdir -p $(REV_B_DIR)
+	cp -r rtl $(REV_B_DIR)/
+	$(PATCH_COPY) < $(REV_B_PATCH_RTL) || { echo "rev_b: $(REV_B_PATCH_RTL) does not apply"; \
+	  rm -rf $(REV_B_DIR)/rtl; exit 1; }
+	@if find $(REV_B_DIR)/rtl -name '*.rej' -o -name '*.orig' | grep -q .; then echo "rev_b: rejected hunks"; exit 1; fi
+	$(PYTHON) scripts/eco/rev_design.py design.json --root $(REV_B_DIR) --plusargs $(REV_B_RUNS) > $(REV_B_JSON)
+	touch $@
+
+$(REV_B_SOURCES): $(REV_B_RTL) $(REV_B_PATCH_BENCH) $(shell find tb tests model -type f 2>/dev/null)
+	rm -rf $(REV_B_DIR)/tb $(REV_B_DIR)/tests $(REV_B_DIR)/model $@
+	cp -r tb tests model $(REV_B_DIR)/
+	@test -s $(REV_B_PATCH_BENCH) || { echo "rev_b: $(REV_B_PATCH_BENCH) is empty"; exit 1; }
+	$(PATCH_COPY) < $(REV_B_PATCH_BENCH) || { echo "rev_b: $(REV_B_PATCH_BENCH) does not apply"; \
+	  rm -rf $(REV_B_DIR)/tb $(REV_B_DIR)/tests $(REV_B_DIR)/model; exit 1; }
+	@if find $(REV_B_DIR)/tb $(REV_B_DIR)/tests $(REV_B_DIR)/model -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	  echo "rev_b: rejected hunks"; exit 1; fi
+	touch $@
+
+.PHONY: rev_b_sources rev_b_synth
+rev_b_sources: $(REV_B_SOURCES)
+
+# synthesis of the patched RTL, the source of the ECO's cones and sign-off's files.synth for revision B
+REV_B_SYNTH_DIR = $(REV_B_DIR)/synth
+rev_b_synth: $(REV_B_DIR)/synth/$(DESIGN_TOP).v
+-include eco/rev_b/bench.mk
+
+# The ECO on release 1.3's routed database. Each step below runs again when the content of its inputs changes; the
+# start database is only read. $(1) step, $(2) inputs whose content decides, $(3) recipe
+ECO_B_DIR ?= $(BUILD_DIR)/eco_rev_b
+ECO_B_START = $(PNR_DIR)/final
+ECO_B_SYNTH = $(REV_B_SYNTH_DIR)/$(DESIGN_TOP).v
+ECO_B_THREADS ?= 8
+# the changed nets route on these layers, so that M6, M7, V5 and V6 keep every shape
+ECO_B_ROUTE_LAYERS ?= M2-M5
+ECO_B_HELD_LAYERS ?= M6 M7
+ECO_B_HELD_VIAS ?= VIA56 VIA67
+ECO_B_SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
+  OAI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+ECO_B_LIBS = $(filter %RVT_SS_nldm_220122.lib.gz %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220123.lib,$(LIB_FILES))
+ECO_B_ENV = PNR_DIR=$(ECO_B_DIR) ECO_DIR=$(ECO_B_DIR) ECO_THREADS=$(ECO_B_THREADS) ECO_CONNECT=$(ECO_B_DIR)/connect.tcl \
+  ECO_START_DB=$(ECO_B_START).odb ECO_ROUTE_LAYERS=$(ECO_B_ROUTE_LAYERS)
+
+define eco_step
+$(ECO_B_DIR)/$(1).sum: FORCE $(2) | $(ECO_B_DIR)/reports
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_B_DIR)/$(1).done: $(ECO_B_DIR)/$(1).sum
+	@rm -f $$@
+	$(3)
+	@touch $$@
+endef
+
+$(ECO_B_DIR)/reports:
+	mkdir -p $@
+
+# the patch: changed registers and outputs, their cones cut at nets of the layout, and the gates between
+$(eval $(call eco_step,derive,$(ECO_B_START).def $(ECO_B_START).v $(ECO_B_SYNTH) scripts/eco/netlist.py \
+  scripts/eco/held_nets.py scripts/eco/derive_patch.py scripts/eco/map_spares.py,\
+  $(PYTHON) scripts/eco/held_nets.py $(ECO_B_START).def --held-layers $(ECO_B_HELD_LAYERS) \
+    --held-vias $(ECO_B_HELD_VIAS) --out $(ECO_B_DIR)/held_nets.txt --chains $(ECO_B_DIR)/chains.json && \
+  $(PYTHON) scripts/eco/derive_patch.py --old $(ECO_B_START).v --new $(ECO_B_SYNTH) --liberty $(LIB_FILES) \
+    --held-nets $(ECO_B_DIR)/held_nets.txt --chains $(ECO_B_DIR)/chains.json --json $(ECO_B_DIR)/patch.json \
+    --verilog $(ECO_B_DIR)/patch.v --report $(ECO_B_DIR)/reports/patch.rpt > $(ECO_B_DIR)/derive.log))
+
+# the patch on the spares' kinds, then on the spares themselves
+$(eval $(call eco_step,map,tools/eco_map.tcl $(ECO_B_DIR)/patch.json $(ECO_B_DIR)/patch.rtl.v,\
+  ECO_MAP_DIR=$(ECO_B_DIR) ECO_MAP_LIBS="$(ECO_B_LIBS)" ECO_MAP_CELLS="$(ECO_B_SPARE_CELLS)" \
+    ECO_MAP_RTL=$(ECO_B_DIR)/patch.rtl.v $(ECO_MAP) > $(ECO_B_DIR)/map.log 2>&1 || { tail $(ECO_B_DIR)/map.log; exit 1; } && \
+  $(PYTHON) scripts/eco/map_spares.py --patch $(ECO_B_DIR)/patch.json --mapped $(ECO_B_DIR)/patch_mapped.v \
+    --def $(ECO_B_START).def --liberty $(ECO_B_LIBS) --held-layers $(ECO_B_HELD_LAYERS) \
+    --held-vias $(ECO_B_HELD_VIAS) --table $(ECO_B_DIR)/reports/spare_map.tsv --script $(ECO_B_DIR)/connect.tcl \
+    --nets $(ECO_B_DIR)/mapped_nets.txt | tee $(ECO_B_DIR)/reports/spare_map.rpt))
+
+# connections on a copy of the database, routing of the changed nets alone, and the database of revision B
+$(eval $(call eco_step,1_connect,$(ECO_B_START).odb $(ECO_B_DIR)/connect.tcl eco/rev_b/1_connect.tcl $(FLOW_COMMON),\
+  $(ECO_B_ENV) $(PNR) -exit eco/rev_b/1_connect.tcl > $(ECO_B_DIR)/1_connect.log 2>&1 \
+    || { tail $(ECO_B_DIR)/1_connect.log; exit 1; }))
+$(eval $(call eco_step,2_route,$(ECO_B_DIR)/1_connect.def $(ECO_B_DIR)/changed_nets.txt eco/rev_b/2_route.tcl,\
+  $(ECO_B_ENV) $(PNR) -exit eco/rev_b/2_route.tcl > $(ECO_B_DIR)/2_route.log 2>&1 \
+    || { tail $(ECO_B_DIR)/2_route.log; exit 1; } && \
+  $(PYTHON) scripts/eco/splice_def.py $(ECO_B_DIR)/1_connect.def $(ECO_B_DIR)/2_route.def \
+    $(ECO_B_DIR)/changed_nets.txt --out $(ECO_B_DIR)/spliced.def))
+$(eval $(call eco_step,3_finish,$(ECO_B_DIR)/spliced.def eco/rev_b/3_finish.tcl $(TIMED_INPUTS) $(RCX_RULES),\
+  $(ECO_B_ENV) $(PNR) -exit eco/rev_b/3_finish.tcl > $(ECO_B_DIR)/3_finish.log 2>&1 \
+    || { tail $(ECO_B_DIR)/3_finish.log; exit 1; }))
+
+# each step's outputs come with its done file
+$(ECO_B_START).odb $(ECO_B_START).v $(ECO_B_START).def: | $(PNR_DIR)/7_2_eco_fast_hold.done
+ifneq ($(SYNTH_DIR),$(REV_B_SYNTH_DIR))
+$(ECO_B_SYNTH): $(REV_B_RTL) FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REV_B_SYNTH_DIR) DESIGN_JSON=$(REV_B_JSON)
+endif
+$(ECO_B_DIR)/patch.json $(ECO_B_DIR)/patch.rtl.v: $(ECO_B_DIR)/derive.done
+$(ECO_B_DIR)/connect.tcl: $(ECO_B_DIR)/map.done
+$(ECO_B_DIR)/1_connect.def $(ECO_B_DIR)/changed_nets.txt: $(ECO_B_DIR)/1_connect.done
+$(ECO_B_DIR)/spliced.def: $(ECO_B_DIR)/2_route.done
+$(ECO_B_DIR)/final.def $(ECO_B_DIR)/final.odb $(ECO_B_DIR)/final.v $(ECO_B_DIR)/final.spef: $(ECO_B_DIR)/3_finish.done
+
+.PHONY: eco_rev_b
+eco_rev_b: $(ECO_B_DIR)/3_finish.done
+	$(MAKE) --no-print-directory $(ECO_B_DIR)/final.gds PNR_DIR=$(ECO_B_DIR) -o $(ECO_B_DIR)/final.def
+	@grep -h 'router_violations\|antenna_violations' $(ECO_B_DIR)/reports/final_eco.route.rpt
+	@cat $(ECO_B_DIR)/reports/final_eco.timing.rpt
