@@ -12,7 +12,6 @@ include tb/bench.mk
 include scripts/checks/checks.mk
 include scripts/scan/scan.mk
 include scripts/power/power.mk
-include eco/rev_b/rev_b.mk
 
 export PNR_DIR NETLIST TECH_LEF SC_LEF MACRO_LEFS LIB_FILES TRACKS_TCL RC_TCL FUNC_SDC CELL_AREA_UM2
 
@@ -97,8 +96,11 @@ route: $(PNR_DIR)/5_2_detail_route.done
 final: $(PNR_DIR)/6_1_final.done
 eco: $(PNR_DIR)/7_2_eco_fast_hold.done
 
+# the routed layout's last step; revision B's views and reports name the ECO's
+LAYOUT_DONE ?= $(PNR_DIR)/7_2_eco_fast_hold.done
+
 # the GDS is streamed from the final DEF, which the ECO stage writes again
-$(PNR_DIR)/final.def: | $(PNR_DIR)/6_1_final.done
+$(PNR_DIR)/final.def: | $(LAYOUT_DONE)
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -125,13 +127,13 @@ place_image: $(PNR_DIR)/3_4_detail_place.done | $(PNR_DIR)/reports
 
 # picture of the routed design for its run record, cut to 1,000 pixels and 64 colours
 ROUTE_IMAGE ?= $(PNR_DIR)/reports/final_small.png
-route_image: $(PNR_DIR)/7_2_eco_fast_hold.done | $(PNR_DIR)/reports
+route_image: $(LAYOUT_DONE) | $(PNR_DIR)/reports
 	$(MAKE) place_image IMAGE_DEF=$(PNR_DIR)/final.def IMAGE_PNG=$(PNR_DIR)/reports/final.png IMAGE_WIDTH=2000
 	convert $(PNR_DIR)/reports/final.png -resize 1000x -colors 64 $(ROUTE_IMAGE)
 
 # the routed clock nets over the macros' outlines, for the run record
 CLOCK_IMAGE ?= $(PNR_DIR)/reports/clock_small.png
-clock_image: $(PNR_DIR)/7_2_eco_fast_hold.done | $(PNR_DIR)/reports
+clock_image: $(LAYOUT_DONE) | $(PNR_DIR)/reports
 	$(call tool_required,OPENROAD)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/final.def IMAGE_PNG=$(PNR_DIR)/reports/clock.png IMAGE_WIDTH=2000 \
 	  $(OPENROAD) -no_splash -gui -exit scripts/clock_image.tcl 2>&1 | tee $(PNR_DIR)/logs/clock_image.log
@@ -147,7 +149,7 @@ SPARE_DEF ?= $(PNR_DIR)/final.def
 SPARE_REPORT_DIR ?= $(PNR_DIR)/reports
 SPARE_PREFIX = $(shell sed -n 's/^set spare_prefix \([^ ]*\)$$/\1/p' flow/settings.tcl)
 .PHONY: spare_cells
-spare_cells: $(if $(filter $(PNR_DIR)/final.def,$(SPARE_DEF)),$(PNR_DIR)/7_2_eco_fast_hold.done,$(SPARE_DEF))
+spare_cells: $(if $(filter $(PNR_DIR)/final.def,$(SPARE_DEF)),$(LAYOUT_DONE),$(SPARE_DEF))
 	@mkdir -p $(SPARE_REPORT_DIR)
 	$(PYTHON) scripts/spare_cells.py $(SPARE_DEF) $(SC_LEF) $(MACRO_LEFS) --prefix '$(SPARE_PREFIX)' \
 	  --report $(SPARE_REPORT_DIR)/spare_cells.rpt --csv $(SPARE_REPORT_DIR)/spare_cells.csv
@@ -437,7 +439,7 @@ $(VIEW_SDC): $(FUNC_SDC) | $(PNR_DIR)/logs
 
 # $(1) stage, $(2) script, $(3) Liberty files, $(4) constraints, $(5) corner, $(6) mode
 define view_stage
-$(PNR_DIR)/$(1).sum: FORCE $(PNR_DIR)/7_2_eco_fast_hold.done $(3) $(4) $(RC_TCL) $(RCX_RULES) | $(PNR_DIR)/logs
+$(PNR_DIR)/$(1).sum: FORCE $(LAYOUT_DONE) $(3) $(4) $(RC_TCL) $(RCX_RULES) | $(PNR_DIR)/logs
 	@sha256sum $(FLOW_COMMON) flow/$(2).tcl flow/port_timing.tcl $(PNR_DIR)/final.odb $(3) $(4) $(RC_TCL) \
 	  $(RCX_RULES) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -561,3 +563,6 @@ signoff:
 
 print-%:
 	@echo '$($*)'
+
+# revision B names the flow's variables, so it comes last
+include eco/rev_b/rev_b.mk

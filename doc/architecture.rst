@@ -203,7 +203,9 @@ coefficient bank's pin edge.
 
 A metal-only ECO takes the cells it needs from the group nearest the change. The tie connection of each input that
 it uses is cut on the metal layers, the input is joined to its new net and the open output to its loads, and the
-base layers stay as they are. The flow marks none of this now, and a spare stays unused until such an ECO.
+base layers stay as they are. An input that a gate leaves unused in its new role is moved to the group's other tie
+net where the gate needs it, so that an OAI22 serves as a NAND2 with A2 and B2 low, an AOI22 as a NOR2 with A2 and
+B2 high, and an XOR2 as an inverter with B high.
 
 A spare flop is clocked by joining its clock pin to a leaf buffer of the intended clock and clock gate within about
 20 um. Most dsp_clk leaves sit behind the FFT engine's gate, so an ungated register may need a longer wire. In trials on the candidate layout of commit 184fe1e
@@ -211,6 +213,36 @@ A spare flop is clocked by joining its clock pin to a leaf buffer of the intende
 at SS from 34 to 54 ps, while a leaf 19 um away cost 1.4 ps of skew and 2.9 ps of slew. A spare flop far from a suitable leaf is therefore not usable
 in metal only. The ECO session releases the spare from dont_touch, leaves it off the scan chains, and times the
 change at SS and FF, with the group's BUFx2 spares as hold buffers where the new path needs them.
+
+Revision B
+----------
+
+Revision B adds the dsp-reset interrupt (*Interface*, section Revisions) to release 1.3's routed layout in metal only.
+Its RTL and testbench differ from revision A's by two patches, and the layout is changed by a scripted ECO that starts
+from the routed database that the flow writes and edits a copy of it:
+
+#. The patched RTL is synthesized. The registers whose next state differs from the routed netlist's, the new
+   registers and the outputs whose function differs are the roots: hrdata[0], hrdata[1], reset_irq_enable,
+   reset_irq_status and irq. Registers are matched by name.
+#. Each root's fan-in cone in the new netlist is cut at the nets that equal a net of the routed netlist, or its
+   complement, over biased random patterns, and at registers and inputs. A net that has wire on M6 or M7 is tapped
+   only where no equal net without such wire exists. The equivalence of the result with the patched RTL's
+   synthesis is proved at sign-off.
+#. The gates between the roots and the cuts are synthesized onto the kinds of cell that a spare group holds, and
+   each gate is placed on the nearest free spare of its kind, or of a kind that serves with inputs tied, to the pins
+   it joins. Each new register takes a spare flop within 20 um of an hclk leaf buffer.
+#. irq joins the layout at the first gate behind its port whose inputs carry no wire on M6 or M7. That gate (a NOR2
+   with both inputs joined) then takes the patch's inverted output, so that the port's long nets keep their pins and
+   wires.
+#. Only the nets whose pins change lose their wires. They are routed on M2 to M5 in a scratch session in which every
+   other net is held as special wire, and their wiring is spliced into the DEF. No cell is added, removed, moved or
+   resized.
+
+The two new flops keep their scan enable and scan input tied low, so they stay off the scan chains and capture their
+data input in shift mode too. A scan test therefore can neither load nor observe them. Stuck-at faults on their data,
+clock and output pins are untested, and so are the faults of the patch's gates that are observed only through the
+new flops' data inputs or excited only from their outputs. These are listed with the mapping in the run record. The
+functional testbench and the netlist simulation at sign-off cover the new logic.
 
 Power grid and stack
 --------------------

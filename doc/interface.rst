@@ -65,9 +65,11 @@ writes and respond OKAY.
 ============  ===========  ======  ==========================================================
 Address       Name         Access  Description
 ============  ===========  ======  ==========================================================
-0x0000        ID           RO      bits 31:16 0x0780, bits 15:8 TAPS, bits 7:0 0x01
-0x0004        IRQ_ENABLE   RW      bit 0 enables the early-frame interrupt
-0x0008        IRQ_STATUS   RW1C    bit 0 is set when a frame arrives early
+0x0000        ID           RO      bits 31:16 0x0780, bits 15:8 TAPS, bits 7:0 the revision
+0x0004        IRQ_ENABLE   RW      bit 0 enables the early-frame interrupt, bit 1 the dsp-reset
+                                   interrupt (revision B)
+0x0008        IRQ_STATUS   RW1C    bit 0 is set when a frame arrives early, bit 1 while the dsp
+                                   reset is seen (revision B)
 0x0010        FRAME_COUNT  RO      processed frames since the dsp reset
 0x0014        EARLY_COUNT  RO      early frames since the dsp reset
 0x2000        COEF         RW      coefficient words, 256 words of 32 bytes
@@ -132,6 +134,35 @@ channel table then wait until the sweep has finished (about 520 dsp_clk cycles).
 A reset pulse must last at least three hclk periods (12 ns). An access in flight when either reset asserts may or may
 not take effect.
 
+Revisions
+---------
+
+Revision A is release 1.3. Revision B is the same layout changed in metal only, and adds a dsp-reset interrupt, so
+that software can tell that a dsp reset alone has cleared every channel's phase and history. Ports, pins, timing
+budgets, the datapath and the other entries of the host map are the same in both.
+
+================  ============================  ========================================================
+Field             Revision A                    Revision B
+================  ============================  ========================================================
+ID bits 7:0       0x01                          0x02
+IRQ_ENABLE bit 1  reads 0, writes are ignored   RW, enables the dsp-reset interrupt
+IRQ_STATUS bit 1  reads 0, writes are ignored   RW1C, set while the dsp reset is seen
+irq               IRQ_STATUS[0] & IRQ_ENABLE[0] high while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero over
+                                                bits 1:0
+================  ============================  ========================================================
+
+In revision B, IRQ_STATUS bit 1 is set in every hclk cycle in which the dsp reset is seen asserted at the output of
+its two-flop synchronizer on hclk. If dsp_rst_n is first sampled low at hclk edge H1, the bit is set at H3, a read
+whose address phase is sampled at H3 or later returns it as 1, and irq rises after H3 when IRQ_ENABLE bit 1 is set.
+The bit stays set while the reset is seen. If dsp_rst_n is first sampled high at H1, the reset is last seen by the
+edge H2, so a write of 1 to bit 1 whose data phase ends at H3 or later clears the bit. A clear that meets a set, in
+a cycle in which the reset is still seen, leaves the bit set.
+
+hresetn clears both new bits, as it clears bit 0. Because power-up asserts both resets and hresetn may end first,
+bit 1 reads 1 after power-up when hresetn ended while the dsp reset was still seen, and software clears it at start.
+A read of IRQ_ENABLE or IRQ_STATUS returns bits 1:0 with the cycle's write and set applied, as for bit 0, and bits
+31:2 read zero.
+
 Requests that meet
 ------------------
 
@@ -151,6 +182,7 @@ Host access during hresetn                             Ignored. After hresetn th
 Host access to the dsp side during dsp reset           ERROR response, as above.
 Samples during dsp reset                               Dropped.
 Frame that arrives early                               Skipped, counted in EARLY_COUNT, IRQ_STATUS bit 0 set.
+Clear of IRQ_STATUS bit 1 while the dsp reset is seen  The bit stays set (revision B).
 Output burst against its rate                          Up to one sample every two cycles, at most 256 in any
                                                        1,170 consecutive cycles.
 =====================================================  ============================================================

@@ -15,7 +15,7 @@ REV_B_COPIED = rtl tb tests model
 # and leaves no copy behind.
 PATCH_COPY = patch -p1 --forward --batch --no-backup-if-mismatch -d $(REV_B_DIR)
 REV_B_RTL = $(REV_B_DIR)/rtl.done
-$(REV_B_RTL): $(REV_B_PATCH_RTL) $(wildcard rtl/*) design.json scripts/eco/rev_design.py eco/rev_b/rev_b.mk
+$(REV_B_RTL): $(REV_B_PATCH_RTL) $(wildcard rtl/*) design.json scripts/eco/rev_design.py
 	rm -rf $(REV_B_DIR)/rtl $@ $(REV_B_JSON)
 	mkdir -p $(REV_B_DIR)
 	cp -r rtl $(REV_B_DIR)/
@@ -46,7 +46,9 @@ rev_b_synth: $(REV_B_DIR)/synth/$(DESIGN_TOP).v
 # The ECO on release 1.3's routed database. Each step below runs again when the content of its inputs changes; the
 # start database is only read. $(1) step, $(2) inputs whose content decides, $(3) recipe
 ECO_B_DIR ?= $(BUILD_DIR)/eco_rev_b
-ECO_B_START = $(PNR_DIR)/final
+# revision A's routed layout, wherever PNR_DIR points in a make that works on revision B's files
+REV_A_PNR_DIR = $(BUILD_DIR)/pnr
+ECO_B_START = $(REV_A_PNR_DIR)/final
 ECO_B_SYNTH = $(REV_B_SYNTH_DIR)/$(DESIGN_TOP).v
 ECO_B_THREADS ?= 8
 # the changed nets route on these layers, so that M6, M7, V5 and V6 keep every shape
@@ -70,8 +72,10 @@ $(ECO_B_DIR)/$(1).done: $(ECO_B_DIR)/$(1).sum
 	@touch $$@
 endef
 
+ifneq ($(PNR_DIR),$(ECO_B_DIR))
 $(ECO_B_DIR)/reports:
 	mkdir -p $@
+endif
 
 # the patch: changed registers and outputs, their cones cut at nets of the layout, and the gates between
 $(eval $(call eco_step,derive,$(ECO_B_START).def $(ECO_B_START).v $(ECO_B_SYNTH) scripts/eco/netlist.py \
@@ -105,7 +109,7 @@ $(eval $(call eco_step,3_finish,$(ECO_B_DIR)/spliced.def eco/rev_b/3_finish.tcl 
     || { tail $(ECO_B_DIR)/3_finish.log; exit 1; }))
 
 # each step's outputs come with its done file
-$(ECO_B_START).odb $(ECO_B_START).v $(ECO_B_START).def: | $(PNR_DIR)/7_2_eco_fast_hold.done
+$(ECO_B_START).odb $(ECO_B_START).v $(ECO_B_START).def: | $(REV_A_PNR_DIR)/7_2_eco_fast_hold.done
 ifneq ($(SYNTH_DIR),$(REV_B_SYNTH_DIR))
 $(ECO_B_SYNTH): $(REV_B_RTL) FORCE
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REV_B_SYNTH_DIR) DESIGN_JSON=$(REV_B_JSON)
@@ -118,6 +122,39 @@ $(ECO_B_DIR)/final.def $(ECO_B_DIR)/final.odb $(ECO_B_DIR)/final.v $(ECO_B_DIR)/
 
 .PHONY: eco_rev_b
 eco_rev_b: $(ECO_B_DIR)/3_finish.done
-	$(MAKE) --no-print-directory $(ECO_B_DIR)/final.gds PNR_DIR=$(ECO_B_DIR) -o $(ECO_B_DIR)/final.def
+	$(MAKE) --no-print-directory $(ECO_B_DIR)/final.gds $(REV_B_LAYOUT)
 	@grep -h 'router_violations\|antenna_violations' $(ECO_B_DIR)/reports/final_eco.route.rpt
 	@cat $(ECO_B_DIR)/reports/final_eco.timing.rpt
+
+# revision B's hand-off views, written from its database as revision A's are from the flow's
+REV_B_VIEWS_DIR ?= $(BUILD_DIR)/views_rev_b
+REV_B_LAYOUT = PNR_DIR=$(ECO_B_DIR) LAYOUT_DONE=$(ECO_B_DIR)/3_finish.done
+.PHONY: views_rev_b
+views_rev_b: $(ECO_B_DIR)/3_finish.done
+	$(MAKE) --no-print-directory views $(REV_B_LAYOUT) VIEWS_DIR=$(REV_B_VIEWS_DIR)
+
+# the worst setup and hold paths through the ECO's cells, in each mode at SS and FF, one session each
+ECO_B_NEW_PATHS = $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_B_DIR)/reports/new_paths_$(mode)_$(corner).rpt))
+.PHONY: eco_new_paths
+eco_new_paths: $(ECO_B_DIR)/3_finish.done
+	@rm -f $(ECO_B_NEW_PATHS)
+	@for run in func:SS func:FF shift:SS shift:FF; do \
+	  mode=$${run%%:*}; corner=$${run#*:}; \
+	  case $$corner in SS) libs="$(REPORT_LIB_FILES_SS)" ;; *) libs="$(REPORT_LIB_FILES_FF)" ;; esac; \
+	  NEW_PATHS_DB=$(ECO_B_DIR)/final.odb NEW_PATHS_SPEF=$(ECO_B_DIR)/final.spef NEW_PATHS_CORNER=$$corner \
+	    NEW_PATHS_LIBS="$$libs" NEW_PATHS_SDC=constraints/$$mode.sdc NEW_PATHS_MODE=$$mode \
+	    NEW_PATHS_CONNECT=$(ECO_B_DIR)/connect.tcl NEW_PATHS_REPORT=$(ECO_B_DIR)/reports/new_paths_$${mode}_$$corner.rpt \
+	    $(PNR) -exit scripts/timing/new_paths.tcl > $(ECO_B_DIR)/new_paths_$${mode}_$$corner.log 2>&1 & \
+	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for report in $(ECO_B_NEW_PATHS); do [ -s $$report ] && cat $$report || { echo "missing $$report"; failed=1; }; done; \
+	if grep -q untimed $(ECO_B_NEW_PATHS); then echo "eco_new_paths: a check is untimed"; failed=1; fi; \
+	exit $$failed
+
+# the port registers' clocks on revision B's layout, with the new flops against hclk's port registers
+.PHONY: eco_port_clocks
+eco_port_clocks: $(ECO_B_DIR)/3_finish.done
+	@flops=$$(awk -F'\t' '$$5 == "register" { print $$1 }' $(ECO_B_DIR)/reports/spare_map.tsv | sort -u | tr '\n' ' '); \
+	  [ -n "$$flops" ] || { echo "eco_port_clocks: no new flop in $(ECO_B_DIR)/reports/spare_map.tsv"; exit 1; }; \
+	  $(MAKE) --no-print-directory port_clocks $(REV_B_LAYOUT) PORT_CLOCKS_EXTRA_hclk="$$flops" \
+	    | tee $(ECO_B_DIR)/reports/port_clocks.rpt; \
+	  ! grep -q BEYOND $(ECO_B_DIR)/reports/port_clocks.rpt
