@@ -92,8 +92,14 @@ def main():
     spares = list(csv.reader(read(views / f"{top}_spares.csv").splitlines()))
     if len(spares) < 2 or spares[0][:3] != ["group", "x_um", "y_um"]:
         sys.exit(f"views_readme: {top}_spares.csv lists no spare groups")
-    cells = sum(int(count) for row in spares[1:] for count in row[5:])
-    lines.append(f"Spare cells: {len(spares) - 1} groups, {cells} cells, inputs tied and outputs open")
+    kinds = [index for index, name in enumerate(spares[0]) if index >= 5 and name != "used"]
+    cells = sum(int(row[index]) for row in spares[1:] for index in kinds)
+    used = sum(int(row[spares[0].index("used")]) for row in spares[1:]) if "used" in spares[0] else 0
+    if used:
+        lines.append(f"Spare cells: {len(spares) - 1} groups, {cells} cells, {used} of them used by a metal-only ECO "
+                     f"(listed in {top}_spares_used.csv); the rest have inputs tied and outputs open")
+    else:
+        lines.append(f"Spare cells: {len(spares) - 1} groups, {cells} cells, inputs tied and outputs open")
     lines.append("")
 
     # clock insertion
