@@ -324,14 +324,15 @@ CI_FAIL_LOG_LINES ?= 60
 
 # Cores, against the 15 of the CI machine: the function sign-off takes 6, and the model check and the bench build 4
 # before it. Synthesis and placement take 8. Once the design is placed, place timing and then the early sign-off take
-# 4, equivalence 4, the lane of the open tools and the own checks 1, and the own checks' bad inputs 1. The flow's
-# threads are pinned in flow/settings.tcl, and those of synthesis and equivalence in tools/tools.mk.
+# 4, equivalence 4, the lane of the open tools and the own checks 1, and the own checks' bad inputs 1. Revision B's
+# bench build takes 2 throughout. The flow's threads are pinned in flow/settings.tcl, and those of synthesis and
+# equivalence in tools/tools.mk.
 CI_FUNCTION_CORES ?= 6
 CI_EARLY_CORES ?= 4
-CI_LANES = ci-function ci-cases ci-timing ci-equivalence ci-layout
+CI_LANES = ci-function ci-cases ci-timing ci-equivalence ci-layout ci-rev-b
 
 CI_STAGES = model-check bench signoff-function stack own-check-cases synthesis placement place-timing \
-  signoff-early equivalence check-floorplan place-image own-checks
+  signoff-early equivalence check-floorplan place-image own-checks rev-b-patches rev-b-bench
 
 # The stages after placement must not remake the flow's stages, whose checksum files two makes would then write
 # at once, so they take the placed design as it stands.
@@ -357,6 +358,16 @@ ci-function:
 	$(CI_STAGE) bench $(CI_MAKE) bench || failed=1; \
 	$(CI_STAGE) signoff-function signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) \
 	  --out $(BUILD_DIR)/signoff/ci-function || failed=1; \
+	exit $$failed
+
+# revision B: both patches on copies, a stale patch that must be refused and the spare list's bad inputs, then
+# revision B's bench on the patched copies beside revision A's
+CI_REV_B_CORES ?= 2
+ci-rev-b:
+	@failed=0; \
+	$(CI_STAGE) rev-b-patches $(CI_MAKE) rev_b_sources rev_b_patch-bad spare_cells-bad || failed=1; \
+	if [ $$failed -eq 0 ]; then \
+	  $(CI_STAGE) rev-b-bench $(CI_MAKE) rev_b_bench BENCH_THREADS=$(CI_REV_B_CORES) || failed=1; fi; \
 	exit $$failed
 
 # reduced stack, and the own checks on their bad inputs, one of which is the placed design against the first
@@ -479,6 +490,8 @@ views: $(addprefix $(PNR_DIR)/,$(addsuffix .done,$(VIEW_STAGES))) $(PNR_DIR)/fin
 	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/$(DESIGN_TOP).v
 	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
 	cp $(PNR_DIR)/reports/spare_cells.csv $(VIEWS_DIR)/$(DESIGN_TOP)_spares.csv
+	if [ $$(wc -l < $(PNR_DIR)/reports/spare_cells_used.csv) -gt 1 ]; then \
+	  cp $(PNR_DIR)/reports/spare_cells_used.csv $(VIEWS_DIR)/$(DESIGN_TOP)_spares_used.csv; fi
 	$(PYTHON) scripts/views_readme.py $(VIEWS_DIR) --top $(DESIGN_TOP) --corners $(VIEW_CORNERS) \
 	  --modes $(VIEW_MODES) > $(VIEWS_DIR)/README.txt
 	@missing=0; for file in $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)); do \
@@ -523,39 +536,54 @@ integration-check-case:
 	$(PYTHON) tests/cases/integration/close_notch.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(NOTCH_CLOSED_DIR)/$(DESIGN_TOP).lef
 	$(call expect_miss,$(call integration_check,$(NOTCH_CLOSED_DIR),$(NOTCH_CLOSED_DIR).work))
 
-# Sign-off of the whole build: RTL to GDS and the views, then sign-off and the project's own checks. Every check
-# runs, and the target fails unless sign-off passes outright and each own check passes. A build that fails stops
-# the target before the checks, which would otherwise judge an older layout.
+# Sign-off of the whole build: revision A from RTL to GDS and its views, revision B's ECO on that layout and its
+# views, then sign-off and the project's own checks of each revision. Every check runs, and the target fails
+# unless both sign-off runs pass outright and each own check passes. A build that fails stops the target before
+# the checks, which would otherwise judge an older layout. The two sign-off runs go one after the other, since
+# each peaks at about 36 GB on a machine of 47.
 SIGNOFF_RUN_CORES ?= 4
-SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(DESIGN_TOP)
-SIGNOFF_LOG = $(BUILD_DIR)/signoff/$(DESIGN_TOP).log
-SIGNOFF_SUMMARY = $(BUILD_DIR)/signoff/$(DESIGN_TOP).summary
+SIGNOFF_CONFIG_REV_B ?= signoff/colobus_chnl_rev_b.toml
+SIGNOFF_SUMMARY = $(BUILD_DIR)/signoff/summary.txt
 # Make runs a recipe line that names $(MAKE) even under -n, and the checks' line would then start sign-off. Named
 # through this variable, the line is only printed by make -n.
 SIGNOFF_CHECK_MAKE = $(MAKE) --no-print-directory
+
+# each revision: its configuration, then its own checks with their settings, as step:SETTING=VALUE,...
+SIGNOFF_REV_A_CHECKS = own-checks:CHECKS_NETLIST=$(PNR_DIR)/final.v,CHECKS_DEF=$(PNR_DIR)/final.def,CHECKS_ABSTRACT=$(PNR_DIR)/$(DESIGN_TOP).lef \
+  output_hold scan-shift:SCAN_NETLIST=$(PNR_DIR)/final.v xcheck
+SIGNOFF_REV_B_CHECKS = own-checks:CHECKS_NETLIST=$(ECO_B_DIR)/final.v,CHECKS_DEF=$(ECO_B_DIR)/final.def,CHECKS_ABSTRACT=$(ECO_B_DIR)/$(DESIGN_TOP).lef,CHECKS_GDS=$(ECO_B_DIR)/final.gds \
+  output_hold:PNR_DIR=$(ECO_B_DIR),LAYOUT_DONE=$(ECO_B_DIR)/3_finish.done \
+  scan-shift:SCAN_NETLIST=$(ECO_B_DIR)/final.v,SCAN_DIR=$(BUILD_DIR)/scan_rev_b \
+  xcheck:XCHECK_DESIGN=$(REV_B_JSON),XCHECK_DIR=$(BUILD_DIR)/xcheck_rev_b \
+  eco_masks_check eco_masks-bad eco_port_clocks eco_new_paths
+
+# $(1) revision, $(2) configuration, $(3) own checks
+define signoff_revision
+	signoff run $(2) -D build=$(BUILD_DIR) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_ARGS) \
+	  --out $(BUILD_DIR)/signoff/$(basename $(notdir $(2))) 2>&1 | tee $(BUILD_DIR)/signoff/$(basename $(notdir $(2))).log; \
+	verdict=$$(grep '^SIGNOFF ' $(BUILD_DIR)/signoff/$(basename $(notdir $(2))).log | tail -n 1); \
+	if [[ "$$verdict" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; failed=1; fi; \
+	printf '%-3s %-16s %s  %s\n' $(1) signoff $$result "$${verdict:-no verdict line}" >> $(SIGNOFF_SUMMARY); \
+	for check in $(3); do \
+	  step=$${check%%:*}; options=""; \
+	  if [[ "$$check" == *:* ]]; then options=$$(tr ',' ' ' <<< "$${check#*:}"); fi; \
+	  echo "== $(1) $$step"; \
+	  if $(SIGNOFF_CHECK_MAKE) $$step $$options; then result=PASS; else result=FAIL; failed=1; fi; \
+	  printf '%-3s %-16s %s\n' $(1) $$step $$result >> $(SIGNOFF_SUMMARY); \
+	done
+endef
 
 signoff:
 	$(MAKE) stack synth
 	$(MAKE) place_timing eco
 	$(MAKE) gds
 	$(MAKE) views
+	$(MAKE) eco_rev_b
+	$(MAKE) views_rev_b
 	@mkdir -p $(BUILD_DIR)/signoff
 	@failed=0; : > $(SIGNOFF_SUMMARY); \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
-	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1); \
-	if [[ "$$verdict" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; failed=1; fi; \
-	printf '%-12s %s  %s\n' signoff $$result "$${verdict:-no verdict line}" >> $(SIGNOFF_SUMMARY); \
-	for step in own-checks output_hold scan-shift xcheck; do \
-	  case $$step in \
-	    own-checks) options="CHECKS_NETLIST=$(PNR_DIR)/final.v CHECKS_DEF=$(PNR_DIR)/final.def \
-	      CHECKS_ABSTRACT=$(PNR_DIR)/$(DESIGN_TOP).lef" ;; \
-	    scan-shift) options="SCAN_NETLIST=$(PNR_DIR)/final.v" ;; \
-	    *) options="" ;; \
-	  esac; \
-	  echo "== $$step"; \
-	  if $(SIGNOFF_CHECK_MAKE) $$step $$options; then result=PASS; else result=FAIL; failed=1; fi; \
-	  printf '%-12s %s\n' $$step $$result >> $(SIGNOFF_SUMMARY); \
-	done; \
+	$(call signoff_revision,A,$(SIGNOFF_CONFIG),$(SIGNOFF_REV_A_CHECKS)); \
+	$(call signoff_revision,B,$(SIGNOFF_CONFIG_REV_B),$(SIGNOFF_REV_B_CHECKS)); \
 	echo "== summary"; cat $(SIGNOFF_SUMMARY); \
 	if [ $$failed -ne 0 ]; then echo "make signoff: FAIL (SIGNOFF OPEN counts as not passed)"; \
 	else echo "make signoff: PASS"; fi; \
@@ -566,3 +594,4 @@ print-%:
 
 # revision B names the flow's variables, so it comes last
 include eco/rev_b/rev_b.mk
+include scripts/eco/eco.mk

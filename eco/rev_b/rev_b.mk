@@ -16,16 +16,20 @@ REV_B_COPIED = rtl tb tests model
 PATCH_COPY = patch -p1 --forward --batch --no-backup-if-mismatch -d $(REV_B_DIR)
 REV_B_RTL = $(REV_B_DIR)/rtl.done
 $(REV_B_RTL): $(REV_B_PATCH_RTL) $(wildcard rtl/*) design.json scripts/eco/rev_design.py
-	rm -rf $(REV_B_DIR)/rtl $@ $(REV_B_JSON)
+	rm -rf $(REV_B_DIR)/rtl $@
 	mkdir -p $(REV_B_DIR)
 	cp -r rtl $(REV_B_DIR)/
 	$(PATCH_COPY) < $(REV_B_PATCH_RTL) || { echo "rev_b: $(REV_B_PATCH_RTL) does not apply"; \
 	  rm -rf $(REV_B_DIR)/rtl; exit 1; }
 	@if find $(REV_B_DIR)/rtl -name '*.rej' -o -name '*.orig' | grep -q .; then echo "rev_b: rejected hunks"; exit 1; fi
-	$(PYTHON) scripts/eco/rev_design.py design.json --root $(REV_B_DIR) --plusargs $(REV_B_RUNS) > $(REV_B_JSON)
 	touch $@
 
-$(REV_B_SOURCES): $(REV_B_RTL) $(REV_B_PATCH_BENCH) $(shell find tb tests model -type f 2>/dev/null)
+# the description is written again only when its content changes, since synthesis follows its date
+$(REV_B_JSON): FORCE $(REV_B_RTL)
+	@$(PYTHON) scripts/eco/rev_design.py design.json --root $(REV_B_DIR) --plusargs $(REV_B_RUNS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "wrote $@"; fi
+
+$(REV_B_SOURCES): $(REV_B_RTL) $(REV_B_JSON) $(REV_B_PATCH_BENCH) $(shell find tb tests model -type f 2>/dev/null)
 	rm -rf $(REV_B_DIR)/tb $(REV_B_DIR)/tests $(REV_B_DIR)/model $@
 	cp -r tb tests model $(REV_B_DIR)/
 	@test -s $(REV_B_PATCH_BENCH) || { echo "rev_b: $(REV_B_PATCH_BENCH) is empty"; exit 1; }
@@ -111,7 +115,7 @@ $(eval $(call eco_step,3_finish,$(ECO_B_DIR)/spliced.def eco/rev_b/3_finish.tcl 
 # each step's outputs come with its done file
 $(ECO_B_START).odb $(ECO_B_START).v $(ECO_B_START).def: | $(REV_A_PNR_DIR)/7_2_eco_fast_hold.done
 ifneq ($(SYNTH_DIR),$(REV_B_SYNTH_DIR))
-$(ECO_B_SYNTH): $(REV_B_RTL) FORCE
+$(ECO_B_SYNTH): $(REV_B_RTL) $(REV_B_JSON) FORCE
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REV_B_SYNTH_DIR) DESIGN_JSON=$(REV_B_JSON)
 endif
 $(ECO_B_DIR)/patch.json $(ECO_B_DIR)/patch.rtl.v: $(ECO_B_DIR)/derive.done
@@ -158,3 +162,24 @@ eco_port_clocks: $(ECO_B_DIR)/3_finish.done
 	  $(MAKE) --no-print-directory port_clocks $(REV_B_LAYOUT) PORT_CLOCKS_EXTRA_hclk="$$flops" \
 	    | tee $(ECO_B_DIR)/reports/port_clocks.rpt; \
 	  ! grep -q BEYOND $(ECO_B_DIR)/reports/port_clocks.rpt
+
+# picture of the ECO: its nets and the spares and roots it joins, over the cells around them
+ECO_B_IMAGE ?= $(ECO_B_DIR)/reports/eco_small.png
+.PHONY: eco_image
+eco_image: $(ECO_B_DIR)/3_finish.done
+	$(call tool_required,OPENROAD)
+	@cells=$$(awk -F'\t' 'NR > 2 { print $$1 }' $(ECO_B_DIR)/reports/spare_map.tsv | sort -u | tr '\n' ' '); \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_B_DIR)/final.def IMAGE_PNG=$(ECO_B_DIR)/reports/eco.png IMAGE_WIDTH=2000 \
+	  IMAGE_NETS=$(ECO_B_DIR)/changed_nets.txt IMAGE_CELLS="$$cells" IMAGE_MARGIN_UM=8 \
+	  $(OPENROAD) -no_splash -gui -exit scripts/eco_image.tcl 2>&1 | tee $(ECO_B_DIR)/eco_image.log
+	convert $(ECO_B_DIR)/reports/eco.png -resize 1000x -colors 64 $(ECO_B_IMAGE)
+
+# a patch whose context no longer matches the RTL must fail the copy, and say so
+REV_B_STALE_PATCH ?= tests/cases/eco/stale_rtl.patch
+.PHONY: rev_b_patch-bad
+rev_b_patch-bad:
+	@out=$$($(MAKE) --no-print-directory $(BUILD_DIR)/rev_b_bad/rtl.done REV_B_DIR=$(BUILD_DIR)/rev_b_bad \
+	    REV_B_PATCH_RTL=$(REV_B_STALE_PATCH) 2>&1); status=$$?; echo "$$out" | tail -5; \
+	  if [ $$status -eq 0 ] || ! grep -q 'does not apply' <<< "$$out"; then \
+	    echo "$@: the stale patch was not refused"; exit 1; fi; \
+	  echo "$@: the stale patch was refused, as it should be"
