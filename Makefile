@@ -553,7 +553,7 @@ SIGNOFF_REV_A_CHECKS = own-checks:CHECKS_NETLIST=$(PNR_DIR)/final.v,CHECKS_DEF=$
   output_hold scan-shift:SCAN_NETLIST=$(PNR_DIR)/final.v xcheck
 SIGNOFF_REV_B_CHECKS = own-checks:CHECKS_NETLIST=$(ECO_B_DIR)/final.v,CHECKS_DEF=$(ECO_B_DIR)/final.def,CHECKS_ABSTRACT=$(ECO_B_DIR)/$(DESIGN_TOP).lef,CHECKS_GDS=$(ECO_B_DIR)/final.gds \
   output_hold:PNR_DIR=$(ECO_B_DIR),LAYOUT_DONE=$(ECO_B_DIR)/3_finish.done \
-  scan-shift:SCAN_NETLIST=$(ECO_B_DIR)/final.v,SCAN_DIR=$(BUILD_DIR)/scan_rev_b \
+  eco_scan_shift \
   xcheck:XCHECK_DESIGN=$(REV_B_JSON),XCHECK_DIR=$(BUILD_DIR)/xcheck_rev_b \
   eco_masks_check eco_masks-bad eco_port_clocks eco_new_paths
 

@@ -182,8 +182,9 @@ BUFx2, BUFx4                 2 + 1  low          buffer
 TIELOx1, TIEHIx1             1 + 1               tie cells of the group, and spare constants
 ===========================  =====  ===========  ===========================================================
 
-Each input is tied to the level at which the other inputs keep control, so that a NAND2 or NOR2 becomes an inverter, and
-an AOI22 or OAI22 a NAND2 or NOR2, when only some of its inputs are reconnected. The outputs are left open, and the
+Each input is tied to the level at which the cell's other inputs keep control. A NAND2 or NOR2 with one input
+reconnected is therefore an inverter, and an AOI22 or OAI22 with one pair reconnected a NAND2 or NOR2 of that pair,
+while reconnecting only A1 and B1 of an AOI22 or OAI22 gives a constant. The outputs are left open, and the
 flops' clock, scan enable, scan input and data are tied low, so the spare flops are on neither the clock tree nor a scan
 chain. The flow holds the gates, buffers and tie cells with set_dont_touch from the moment they are placed, and the
 flops once the clock tree is built, because the tree builder stops on a flop under dont_touch. Repair, hold buffering
@@ -203,9 +204,9 @@ coefficient bank's pin edge.
 
 A metal-only ECO takes the cells it needs from the group nearest the change. The tie connection of each input that
 it uses is cut on the metal layers, the input is joined to its new net and the open output to its loads, and the
-base layers stay as they are. An input that a gate leaves unused in its new role is moved to the group's other tie
-net where the gate needs it, so that an OAI22 serves as a NAND2 with A2 and B2 low, an AOI22 as a NOR2 with A2 and
-B2 high, and an XOR2 as an inverter with B high.
+base layers stay as they are. An input that a gate leaves unused in its new role keeps its tie where the table's
+use allows, and is moved to the group's other tie net where the level must change: an OAI22 serves as a NAND2 with A2
+and B2 low, an AOI22 as a NOR2 with A2 and B2 high, and an XOR2 as an inverter with B high.
 
 A spare flop is clocked by joining its clock pin to a leaf buffer of the intended clock and clock gate within about
 20 um. Most dsp_clk leaves sit behind the FFT engine's gate, so an ungated register may need a longer wire. In trials on the candidate layout of commit 184fe1e
@@ -228,15 +229,24 @@ from the routed database that the flow writes and edits a copy of it:
    complement, over biased random patterns, and at registers and inputs. A net that has wire on M6 or M7 is tapped
    only where no equal net without such wire exists. The equivalence of the result with the patched RTL's
    synthesis is proved at sign-off.
+#. Each new register takes a spare flop within 20 um of an hclk leaf buffer, nearest the pins that its cones join.
 #. The gates between the roots and the cuts are synthesized onto the kinds of cell that a spare group holds, and
-   each gate is placed on the nearest free spare of its kind, or of a kind that serves with inputs tied, to the pins
-   it joins. Each new register takes a spare flop within 20 um of an hclk leaf buffer.
+   each gate is placed on the free spare, of its kind or of a kind that serves with inputs tied, that costs least.
+   The cost is the distance to the pins and spares that the gate joins, with a small addition for a kind that stands
+   in, a larger one for a tie that must move, and 20 um for a group that the patch does not use yet, so that the
+   patch gathers in the groups beside the change.
 #. irq joins the layout at the first gate behind its port whose inputs carry no wire on M6 or M7. That gate (a NOR2
    with both inputs joined) then takes the patch's inverted output, so that the port's long nets keep their pins and
    wires.
+#. The old gates that drove the roots' inputs stay in place with their inputs joined. Their outputs now drive
+   nothing, or only other such gates.
 #. Only the nets whose pins change lose their wires. They are routed on M2 to M5 in a scratch session in which every
    other net is held as special wire, and their wiring is spliced into the DEF. No cell is added, removed, moved or
    resized.
+
+The ECO starts only from release 1.3's routed files, whose SHA-256 sums it checks, and its steps run again when the
+content of their inputs or settings changes. The database written from the spliced DEF gets back every dont_touch
+mark of release 1.3 except those of the spares that the ECO uses.
 
 The two new flops keep their scan enable and scan input tied low, so they stay off the scan chains and capture their
 data input in shift mode too. A scan test therefore can neither load nor observe them. Stuck-at faults on their data,

@@ -68,8 +68,8 @@ Address       Name         Access  Description
 0x0000        ID           RO      bits 31:16 0x0780, bits 15:8 TAPS, bits 7:0 the revision
 0x0004        IRQ_ENABLE   RW      bit 0 enables the early-frame interrupt, bit 1 the dsp-reset
                                    interrupt (revision B)
-0x0008        IRQ_STATUS   RW1C    bit 0 is set when a frame arrives early, bit 1 while the dsp
-                                   reset is seen (revision B)
+0x0008        IRQ_STATUS   RW1C    bit 0 is set when a frame arrives early, bit 1 is set while the
+                                   dsp reset is seen and stays set until cleared (revision B)
 0x0010        FRAME_COUNT  RO      processed frames since the dsp reset
 0x0014        EARLY_COUNT  RO      early frames since the dsp reset
 0x2000        COEF         RW      coefficient words, 256 words of 32 bytes
@@ -100,12 +100,15 @@ Reset              Effect
 dsp_rst_n alone    The datapath, the frame count and alignment, FRAME_COUNT and EARLY_COUNT clear. ``rx_``
                    samples are dropped. ch_valid is low. After the reset the channel state is swept, which
                    clears every channel's phase and history and keeps its enable, bin and step. The
-                   coefficient memory and the channel configuration are kept.
+                   coefficient memory and the channel configuration are kept. In revision B, IRQ_STATUS
+                   bit 1 is set.
 hresetn alone      IRQ_ENABLE and IRQ_STATUS clear, hreadyout is high, hresp low, hrdata zero and irq low.
                    The staging register keeps its contents. The datapath keeps running with its
                    configuration.
 Both together      As dsp_rst_n alone, except that the sweep clears every channel entry whole, so every
                    channel is disabled. Coefficients are kept. Power-up must assert both resets together.
+                   In revision B, IRQ_STATUS bit 1 reads 1 afterwards if hresetn ended while the dsp reset
+                   was still seen.
 =================  ========================================================================================
 
 The two resets count as together when hresetn is low at a rising edge of hclk at least 4 ns before dsp_rst_n rises,

@@ -85,6 +85,20 @@ if {[dict size $before]} {
   fail "cells removed: [dict keys $before]"
 }
 
+# the marks that a DEF does not carry, for the database written from the spliced DEF
+set out [open $eco_dir/dont_touch.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $out "inst [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $out "net [$net getName]"
+  }
+}
+close $out
+
 puts "eco connections: [llength $eco_connections] pins, [llength $eco_new_nets] new nets, [dict size $changed] nets to route"
 write_db $eco_dir/1_connect.odb
 write_def $eco_dir/1_connect.def

@@ -62,6 +62,9 @@ ECO_B_HELD_VIAS ?= VIA56 VIA67
 ECO_B_SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
   OAI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 ECO_B_LIBS = $(filter %RVT_SS_nldm_220122.lib.gz %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220123.lib,$(LIB_FILES))
+# release 1.3's routed files, as run signoff-8 and the flow write them; the ECO starts from nothing else
+ECO_B_START_SUMS ?= eco/rev_b/start.sha256
+ECO_B_SETTINGS = $(ECO_B_DIR)/settings.txt
 ECO_B_ENV = PNR_DIR=$(ECO_B_DIR) ECO_DIR=$(ECO_B_DIR) ECO_THREADS=$(ECO_B_THREADS) ECO_CONNECT=$(ECO_B_DIR)/connect.tcl \
   ECO_START_DB=$(ECO_B_START).odb ECO_ROUTE_LAYERS=$(ECO_B_ROUTE_LAYERS)
 
@@ -81,9 +84,23 @@ $(ECO_B_DIR)/reports:
 	mkdir -p $@
 endif
 
+# the settings that the steps take from make, written again only when they change
+$(ECO_B_SETTINGS): FORCE | $(ECO_B_DIR)/reports
+	@echo 'layers $(ECO_B_ROUTE_LAYERS) held $(ECO_B_HELD_LAYERS) $(ECO_B_HELD_VIAS) cells $(ECO_B_SPARE_CELLS) libs $(ECO_B_LIBS)' \
+	  > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the start must be release 1.3's layout, byte for byte
+.PHONY: eco_rev_b_start
+eco_rev_b_start: | $(REV_A_PNR_DIR)/7_2_eco_fast_hold.done
+	@cd $(REV_A_PNR_DIR) && sha256sum --check --quiet $(CURDIR)/$(ECO_B_START_SUMS) \
+	  || { echo "eco_rev_b: $(REV_A_PNR_DIR) does not hold release 1.3's routed files"; exit 1; }
+	@echo "eco_rev_b: the start is release 1.3's routed layout"
+
 # the patch: changed registers and outputs, their cones cut at nets of the layout, and the gates between
 $(eval $(call eco_step,derive,$(ECO_B_START).def $(ECO_B_START).v $(ECO_B_SYNTH) scripts/eco/netlist.py \
-  scripts/eco/held_nets.py scripts/eco/derive_patch.py scripts/eco/map_spares.py,\
+  scripts/eco/held_nets.py scripts/eco/derive_patch.py scripts/eco/map_spares.py $(ECO_B_SETTINGS) $(ECO_B_START_SUMS),\
+  $(MAKE) --no-print-directory eco_rev_b_start && \
   $(PYTHON) scripts/eco/held_nets.py $(ECO_B_START).def --held-layers $(ECO_B_HELD_LAYERS) \
     --held-vias $(ECO_B_HELD_VIAS) --out $(ECO_B_DIR)/held_nets.txt --chains $(ECO_B_DIR)/chains.json && \
   $(PYTHON) scripts/eco/derive_patch.py --old $(ECO_B_START).v --new $(ECO_B_SYNTH) --liberty $(LIB_FILES) \
@@ -91,7 +108,8 @@ $(eval $(call eco_step,derive,$(ECO_B_START).def $(ECO_B_START).v $(ECO_B_SYNTH)
     --verilog $(ECO_B_DIR)/patch.v --report $(ECO_B_DIR)/reports/patch.rpt > $(ECO_B_DIR)/derive.log))
 
 # the patch on the spares' kinds, then on the spares themselves
-$(eval $(call eco_step,map,tools/eco_map.tcl $(ECO_B_DIR)/patch.json $(ECO_B_DIR)/patch.rtl.v,\
+$(eval $(call eco_step,map,tools/eco_map.tcl $(ECO_B_DIR)/patch.json $(ECO_B_DIR)/patch.rtl.v $(ECO_B_START).def \
+  scripts/eco/map_spares.py scripts/eco/netlist.py $(ECO_B_SETTINGS),\
   ECO_MAP_DIR=$(ECO_B_DIR) ECO_MAP_LIBS="$(ECO_B_LIBS)" ECO_MAP_CELLS="$(ECO_B_SPARE_CELLS)" \
     ECO_MAP_RTL=$(ECO_B_DIR)/patch.rtl.v $(ECO_MAP) > $(ECO_B_DIR)/map.log 2>&1 || { tail $(ECO_B_DIR)/map.log; exit 1; } && \
   $(PYTHON) scripts/eco/map_spares.py --patch $(ECO_B_DIR)/patch.json --mapped $(ECO_B_DIR)/patch_mapped.v \
@@ -100,15 +118,18 @@ $(eval $(call eco_step,map,tools/eco_map.tcl $(ECO_B_DIR)/patch.json $(ECO_B_DIR
     --nets $(ECO_B_DIR)/mapped_nets.txt | tee $(ECO_B_DIR)/reports/spare_map.rpt))
 
 # connections on a copy of the database, routing of the changed nets alone, and the database of revision B
-$(eval $(call eco_step,1_connect,$(ECO_B_START).odb $(ECO_B_DIR)/connect.tcl eco/rev_b/1_connect.tcl $(FLOW_COMMON),\
-  $(ECO_B_ENV) $(PNR) -exit eco/rev_b/1_connect.tcl > $(ECO_B_DIR)/1_connect.log 2>&1 \
+$(eval $(call eco_step,1_connect,$(ECO_B_START).odb $(ECO_B_DIR)/connect.tcl eco/rev_b/1_connect.tcl $(FLOW_COMMON) \
+  $(ECO_B_SETTINGS) $(ECO_B_START_SUMS),\
+  $(MAKE) --no-print-directory eco_rev_b_start && $(ECO_B_ENV) $(PNR) -exit eco/rev_b/1_connect.tcl > $(ECO_B_DIR)/1_connect.log 2>&1 \
     || { tail $(ECO_B_DIR)/1_connect.log; exit 1; }))
-$(eval $(call eco_step,2_route,$(ECO_B_DIR)/1_connect.def $(ECO_B_DIR)/changed_nets.txt eco/rev_b/2_route.tcl,\
+$(eval $(call eco_step,2_route,$(ECO_B_DIR)/1_connect.def $(ECO_B_DIR)/changed_nets.txt eco/rev_b/2_route.tcl \
+  scripts/eco/splice_def.py $(ECO_B_SETTINGS),\
   $(ECO_B_ENV) $(PNR) -exit eco/rev_b/2_route.tcl > $(ECO_B_DIR)/2_route.log 2>&1 \
     || { tail $(ECO_B_DIR)/2_route.log; exit 1; } && \
   $(PYTHON) scripts/eco/splice_def.py $(ECO_B_DIR)/1_connect.def $(ECO_B_DIR)/2_route.def \
     $(ECO_B_DIR)/changed_nets.txt --out $(ECO_B_DIR)/spliced.def))
-$(eval $(call eco_step,3_finish,$(ECO_B_DIR)/spliced.def eco/rev_b/3_finish.tcl $(TIMED_INPUTS) $(RCX_RULES),\
+$(eval $(call eco_step,3_finish,$(ECO_B_DIR)/spliced.def $(ECO_B_DIR)/dont_touch.txt eco/rev_b/3_finish.tcl \
+  $(FLOW_COMMON) flow/closure.tcl $(TIMED_INPUTS) $(RCX_RULES),\
   $(ECO_B_ENV) $(PNR) -exit eco/rev_b/3_finish.tcl > $(ECO_B_DIR)/3_finish.log 2>&1 \
     || { tail $(ECO_B_DIR)/3_finish.log; exit 1; }))
 
@@ -120,7 +141,7 @@ $(ECO_B_SYNTH): $(REV_B_RTL) $(REV_B_JSON) FORCE
 endif
 $(ECO_B_DIR)/patch.json $(ECO_B_DIR)/patch.rtl.v: $(ECO_B_DIR)/derive.done
 $(ECO_B_DIR)/connect.tcl: $(ECO_B_DIR)/map.done
-$(ECO_B_DIR)/1_connect.def $(ECO_B_DIR)/changed_nets.txt: $(ECO_B_DIR)/1_connect.done
+$(ECO_B_DIR)/1_connect.def $(ECO_B_DIR)/changed_nets.txt $(ECO_B_DIR)/dont_touch.txt: $(ECO_B_DIR)/1_connect.done
 $(ECO_B_DIR)/spliced.def: $(ECO_B_DIR)/2_route.done
 $(ECO_B_DIR)/final.def $(ECO_B_DIR)/final.odb $(ECO_B_DIR)/final.v $(ECO_B_DIR)/final.spef: $(ECO_B_DIR)/3_finish.done
 
@@ -157,7 +178,7 @@ eco_new_paths: $(ECO_B_DIR)/3_finish.done
 # the port registers' clocks on revision B's layout, with the new flops against hclk's port registers
 .PHONY: eco_port_clocks
 eco_port_clocks: $(ECO_B_DIR)/3_finish.done
-	@flops=$$(awk -F'\t' '$$5 == "register" { print $$1 }' $(ECO_B_DIR)/reports/spare_map.tsv | sort -u | tr '\n' ' '); \
+	@flops=$$($(ECO_B_FLOPS_CMD)); \
 	  [ -n "$$flops" ] || { echo "eco_port_clocks: no new flop in $(ECO_B_DIR)/reports/spare_map.tsv"; exit 1; }; \
 	  $(MAKE) --no-print-directory port_clocks $(REV_B_LAYOUT) PORT_CLOCKS_EXTRA_hclk="$$flops" \
 	    | tee $(ECO_B_DIR)/reports/port_clocks.rpt; \
@@ -183,3 +204,20 @@ rev_b_patch-bad:
 	  if [ $$status -eq 0 ] || ! grep -q 'does not apply' <<< "$$out"; then \
 	    echo "$@: the stale patch was not refused"; exit 1; fi; \
 	  echo "$@: the stale patch was refused, as it should be"
+
+# scan shift through revision B's chains; the new flops keep their scan pins tied and stay off them
+ECO_B_FLOPS_CMD = awk -F'\t' '$$5 == "register" { print $$1 }' $(ECO_B_DIR)/reports/spare_map.tsv | sort -u | tr '\n' ' '
+.PHONY: eco_scan_shift eco_scan_shift-bad
+eco_scan_shift: $(ECO_B_DIR)/3_finish.done
+	@flops=$$($(ECO_B_FLOPS_CMD)); \
+	  [ -n "$$flops" ] || { echo "eco_scan_shift: no new flop in $(ECO_B_DIR)/reports/spare_map.tsv"; exit 1; }; \
+	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_B_DIR)/final.v SCAN_DIR=$(BUILD_DIR)/scan_rev_b \
+	    SCAN_OFF_CHAIN="$$flops"
+
+# a chained flop named as off the chains must be refused, since its scan pins are not tied
+eco_scan_shift-bad: $(ECO_B_DIR)/3_finish.done
+	@out=$$($(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_B_DIR)/final.v \
+	    SCAN_DIR=$(BUILD_DIR)/scan_rev_b_bad SCAN_OFF_CHAIN='u_ahb_slave.irq_status$$$$_SDFF_PP0_' 2>&1); status=$$?; \
+	  echo "$$out" | tail -2; \
+	  if [ $$status -eq 0 ] || ! grep -q 'SE or SI is not tied' <<< "$$out"; then \
+	    echo "$@: the chained flop was not refused"; exit 1; fi; echo "$@: refused, as it should be"

@@ -20,34 +20,60 @@ from netlist import Netlist, NetlistError, read_liberty  # noqa: E402
 COMPONENT_RE = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PIN_RE = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 LAYER_RE = re.compile(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)")
-VIA_RE = re.compile(r"\b(VIA\d\d)\b")
+VIA_RE = re.compile(r"\b(VIA\d\d)\w*")
+TOKEN_RE = re.compile(r"[^\s()]+")
+LAYER_NAME_RE = re.compile(r"^[MV]\d+$")
 SPARE_RE = re.compile(r"^spare_(\d+)_([a-z0-9_]+?)_(\d+)$")
 
-# a kind that stands in for another, with the pins that it takes and the level of each pin it leaves tied
+# A kind that stands in for another, with the pins that it takes; the inputs it leaves keep their base tie (NAND2
+# and OAI22 high, the rest low), or are moved to the group's other tie net where the level must change.
 SUBSTITUTES = {
-    "nand2": [("oai22", {"A": ["A1"], "B": ["B1"]}, {"A2": "low", "B2": "low"})],
-    "nor2": [("aoi22", {"A": ["A1"], "B": ["B1"]}, {"A2": "high", "B2": "high"})],
-    "inv": [("inv2", {"A": ["A"]}, {}), ("xor2", {"A": ["A"]}, {"B": "high"}),
-            ("nand2", {"A": ["A", "B"]}, {}), ("nor2", {"A": ["A", "B"]}, {})],
+    "inv": [("inv2", {"A": ["A"]}, {}), ("nand2", {"A": ["A"]}, {}), ("nor2", {"A": ["A"]}, {}),
+            ("xor2", {"A": ["A"]}, {"B": "high"})],
+    "nand2": [("aoi22", {"A": ["A1"], "B": ["A2"]}, {}), ("oai22", {"A": ["A1"], "B": ["B1"]}, {"A2": "low", "B2": "low"})],
+    "nor2": [("oai22", {"A": ["A1"], "B": ["A2"]}, {}), ("aoi22", {"A": ["A1"], "B": ["B1"]}, {"A2": "high", "B2": "high"})],
+    "buf": [("xor2", {"A": ["A"]}, {}), ("buf4", {"A": ["A"]}, {})],
 }
 KIND_OF_CELL = {
     "NAND2x1_ASAP7_75t_R": "nand2", "NOR2x1_ASAP7_75t_R": "nor2", "INVx1_ASAP7_75t_R": "inv",
     "INVx2_ASAP7_75t_R": "inv2", "AOI22x1_ASAP7_75t_R": "aoi22", "OAI22x1_ASAP7_75t_R": "oai22",
     "XOR2x2_ASAP7_75t_R": "xor2", "AO22x1_ASAP7_75t_R": "ao22", "BUFx2_ASAP7_75t_R": "buf",
 }
-SUBSTITUTE_PENALTY_UM = 8.0
+SUBSTITUTE_PENALTY_UM = 2.0
+TIE_MOVE_PENALTY_UM = 6.0
+# a group not yet used costs this much more, so that the patch gathers in few groups
+NEW_GROUP_PENALTY_UM = 20.0
 
 
 def read_def(path, held_layers, held_vias):
+    """Placed cells and each net's pins, and whether a net has wire or a via on the held layers. A via is held by
+    its name's prefix (VIA56) or, for one that the DEF defines, by the layers it names."""
     components = {}
     nets = {}
     units = 1000
     section = None
     current = None
+    via_layers = {}
+    via = None
+    held_cuts = {"V" + name[3] for name in held_vias if re.fullmatch(r"VIA\d\d", name)}
     with open(path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
+            if line.startswith("VIAS"):
+                section = "vias"
+                continue
+            if line.startswith("END VIAS"):
+                section = None
+                continue
+            if section == "vias":
+                tokens = TOKEN_RE.findall(line)
+                if tokens[:1] == ["-"]:
+                    via = tokens[1]
+                    via_layers[via] = set()
+                if via is not None:
+                    via_layers[via].update(token for token in tokens if LAYER_NAME_RE.match(token))
+                continue
             if line.startswith("COMPONENTS"):
                 section = "components"
                 continue
@@ -79,9 +105,13 @@ def read_def(path, held_layers, held_vias):
                     current["layers"].add(layer)
                     if layer in held_layers:
                         current["held"] = True
-                for via in VIA_RE.findall(stripped):
-                    if via in held_vias:
-                        current["held"] = True
+                if stripped.startswith(("NEW", "+ ROUTED", "+ FIXED")):
+                    for token in TOKEN_RE.findall(stripped):
+                        prefix = VIA_RE.match(token)
+                        if prefix and prefix.group(1) in held_vias:
+                            current["held"] = True
+                        elif token in via_layers and via_layers[token] & (set(held_layers) | held_cuts):
+                            current["held"] = True
                 if stripped.endswith(";"):
                     current = None
     if not components or not nets:
@@ -222,48 +252,16 @@ def main():
     for port, value in patch.get("constants", {}).items():
         net_name[port] = ("tie", "high" if value else "low")
 
-    # gates onto spares, those nearest the roots and taps first
-    used = {}
     fixed_points = {}
     for port, output in outputs.items():
         fixed_points.setdefault(port, []).append(position(output["instance"]))
     for name in patch["taps"]:
         fixed_points.setdefault(name, []).extend(net_points(net_name[name])[:8])
+
+    # new registers first, onto spare flops next to a leaf of their clock, near the pins that their cones join;
+    # the gates then gather round them
+    used = {}
     placed = {}
-
-    def gate_anchor(gate):
-        points = []
-        for pin, net in gate["pins"].items():
-            points.extend(fixed_points.get(net, []))
-            for other in gates:
-                if other is not gate and other["instance"] in placed and net in other["pins"].values():
-                    points.append(spares[placed[other["instance"]]]["at"])
-        return centroid(points) or patch_centre
-
-    order = sorted(gates, key=lambda gate: -sum(len(fixed_points.get(net, [])) for net in gate["pins"].values()))
-    choice = {}
-    for _round in range(2):
-        for gate in order:
-            anchor = gate_anchor(gate)
-            options = [(gate["kind"], None, {})] + SUBSTITUTES.get(gate["kind"], [])
-            best = None
-            for kind, pin_map, ties in options:
-                for name, spare in spares.items():
-                    if spare["kind"] != kind or (name in used and used[name] != gate["instance"]):
-                        continue
-                    cost = distance(spare["at"], anchor) + (SUBSTITUTE_PENALTY_UM if pin_map else 0.0)
-                    if best is None or cost < best[0]:
-                        best = (cost, name, pin_map, ties)
-            if best is None:
-                sys.exit(f"map_spares: FAIL no free spare for {gate['instance']} ({gate['kind']})")
-            previous = placed.get(gate["instance"])
-            if previous:
-                del used[previous]
-            used[best[1]] = gate["instance"]
-            placed[gate["instance"]] = best[1]
-            choice[gate["instance"]] = best
-
-    # new registers onto spare flops next to a leaf of their clock, near what they feed and read
     leaves = [net for net in nets if re.fullmatch(args.clock_leaf.replace("*", r"\d+"), net)]
     leaf_driver = {}
     for net in leaves:
@@ -272,10 +270,9 @@ def main():
                 leaf_driver[net] = components[instance][1:]
     flop_choice = {}
     for register, entry in sorted(new_registers.items()):
-        points = []
-        for gate in gates:
-            if entry["d_port"] in gate["pins"].values() or entry["q_port"] in gate["pins"].values():
-                points.append(spares[placed[gate["instance"]]]["at"])
+        points = [point for port in (entry["d_port"], entry["q_port"]) for gate in gates
+                  if port in gate["pins"].values() for net in gate["pins"].values()
+                  for point in fixed_points.get(net, [])]
         anchor = centroid(points) or patch_centre
         best = None
         for name, spare in spares.items():
@@ -294,6 +291,46 @@ def main():
         flop_choice[register] = best
         net_name[entry["q_port"]] = f"{args.prefix}{register.split('.')[-1]}_q"
         net_name[entry["d_port"]] = f"{args.prefix}{register.split('.')[-1]}_d"
+        for port in (entry["d_port"], entry["q_port"]):
+            fixed_points.setdefault(port, []).append(spares[best[1]]["at"])
+
+    # gates onto spares, those with most fixed pins first, each at the least cost: its distance to the pins it joins,
+    # a little for a kind that stands in, more for a tie moved, and more again for a group not yet used
+    def gate_anchor(gate):
+        points = []
+        for pin, net in gate["pins"].items():
+            points.extend(fixed_points.get(net, []))
+            for other in gates:
+                if other is not gate and other["instance"] in placed and net in other["pins"].values():
+                    points.append(spares[placed[other["instance"]]]["at"])
+        return centroid(points) or patch_centre
+
+    order = sorted(gates, key=lambda gate: -sum(len(fixed_points.get(net, [])) for net in gate["pins"].values()))
+    choice = {}
+    for _round in range(3):
+        for gate in order:
+            anchor = gate_anchor(gate)
+            previous = placed.pop(gate["instance"], None)
+            if previous:
+                del used[previous]
+            groups_open = {spares[name]["group"] for name in used}
+            options = [(gate["kind"], None, {})] + SUBSTITUTES.get(gate["kind"], [])
+            best = None
+            for kind, pin_map, ties in options:
+                for name, spare in spares.items():
+                    if spare["kind"] != kind or name in used:
+                        continue
+                    cost = distance(spare["at"], anchor)
+                    cost += (SUBSTITUTE_PENALTY_UM if pin_map else 0.0) + (TIE_MOVE_PENALTY_UM if ties else 0.0)
+                    cost += 0.0 if spare["group"] in groups_open else NEW_GROUP_PENALTY_UM
+                    if best is None or cost < best[0]:
+                        best = (cost, name, pin_map, ties)
+            if best is None:
+                sys.exit(f"map_spares: FAIL no free spare for {gate['instance']} ({gate['kind']})")
+            used[best[1]] = gate["instance"]
+            placed[gate["instance"]] = best[1]
+            choice[gate["instance"]] = best
+
     for port, output in outputs.items():
         net_name[port] = f"{args.prefix}{output['name'].split('.')[-1].replace('[', '_').replace(']', '')}" + \
             ("_d" if output["kind"] == "register" else "")
@@ -360,12 +397,24 @@ def main():
         out.write("}\n")
     args.nets.write_text("\n".join(sorted(changed)) + "\n")
 
+    # each new net's reach, as half the perimeter of its pins' box
+    where = {}
+    for kind, instance, pin, target in edits:
+        where.setdefault(target, []).append(spares[instance]["at"] if instance in spares else position(instance))
+    for net in where:
+        if net in nets:
+            where[net] += net_points(net)
+    spans = sorted(((max(p[0] for p in points) - min(p[0] for p in points)
+                     + max(p[1] for p in points) - min(p[1] for p in points)), net)
+                   for net, points in where.items() if points)
     held = sorted(net for net in changed if net in nets and nets[net]["held"])
     groups_used = sorted({spares[spare]["group"] for spare in used})
     print(f"gates {len(gates)} on spares of groups {groups_used}; new registers {len(flop_choice)}")
     for register, (cost, spare, leaf, reach) in sorted(flop_choice.items()):
         print(f"  {register}: {spare} on {leaf}, leaf {reach:.1f} um away")
     print(f"nets whose pins change: {len(changed)} ({len(new_nets)} new)")
+    print("widest new nets, half perimeter of their pins in um: "
+          + ", ".join(f"{net} {span:.1f}" for span, net in reversed(spans[-5:])))
     print(f"of them with wire on {' '.join(args.held_layers)} or their vias: {len(held)} {' '.join(held)}")
 
 

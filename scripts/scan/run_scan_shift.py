@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--command", required=True, help="simulation that reads OUT/files.f and OUT/chains.f")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
+    parser.add_argument("--off-chain", nargs="*", default=[],
+                        help="scan flops that an ECO clocks with their scan pins tied, off the chains by design")
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
@@ -61,13 +63,15 @@ def main():
     try:
         models = flavor_models(args.cell_models, args.out / "models")
         netlist = Netlist(args.netlist)
-        chains = Chains(netlist, model_outputs(models + args.macro_models), "scan_in", "scan_out")
+        chains = Chains(netlist, model_outputs(models + args.macro_models), "scan_in", "scan_out", args.off_chain)
         traced = [chains.trace(chain) for chain in range(CHAINS)]
     except (NetlistError, OSError) as error:
         print(f"scan_shift: FAIL cannot run: {error}")
         sys.exit(2)
     for chain in traced:
         print(describe(chain))
+    if chains.off_chain:
+        print(f"off the chains with SE and SI tied: {', '.join(flop.name for flop in chains.off_chain)}")
     findings = structure_findings(chains, traced, "scan_in")
     traced_seconds = time.monotonic() - start
 

@@ -24,6 +24,8 @@ XCHECK_BAD_PATCH ?= tests/cases/scan/irq_status_no_reset.patch
 
 include tools/scan_sim.mk
 
+# flops that a metal-only ECO clocks with their scan pins tied stay off the chains by design
+SCAN_OFF_CHAIN ?=
 SCAN_SHIFT = $(SCAN_PYTHON) scripts/scan/run_scan_shift.py --cell-models $(SCAN_CELL_MODELS) \
   --macro-models $(SCAN_MACRO_MODELS) --timeout $(SCAN_TIMEOUT_S)
 XCHECK = $(SCAN_PYTHON) scripts/xcheck/run_xcheck.py --design $(XCHECK_DESIGN) --models $(XCHECK_MODELS) \
@@ -32,7 +34,8 @@ XCHECK = $(SCAN_PYTHON) scripts/xcheck/run_xcheck.py --design $(XCHECK_DESIGN) -
 .PHONY: scan-shift scan-shift-bad $(SCAN_BAD_TARGETS) xcheck xcheck-bad
 
 scan-shift:
-	@$(SCAN_SHIFT) $(SCAN_NETLIST) --out $(SCAN_DIR) --command '$(call SCAN_SHIFT_SIM,$(SCAN_DIR))'
+	@$(SCAN_SHIFT) $(SCAN_NETLIST) --out $(SCAN_DIR) --command '$(call SCAN_SHIFT_SIM,$(SCAN_DIR))' \
+	  $(if $(SCAN_OFF_CHAIN),--off-chain $(foreach flop,$(SCAN_OFF_CHAIN),'$(flop)'))
 
 xcheck:
 	@$(XCHECK) --out $(XCHECK_DIR) --command '$(call XCHECK_SIM,$(XCHECK_DIR))'

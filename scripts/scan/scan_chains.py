@@ -103,7 +103,7 @@ class Netlist:
 
 
 class Chains:
-    def __init__(self, netlist, outputs, scan_in, scan_out):
+    def __init__(self, netlist, outputs, scan_in, scan_out, off_chain=None):
         self.netlist = netlist
         self.scan_in = scan_in
         self.scan_out = scan_out
@@ -127,6 +127,17 @@ class Chains:
         # a flop clocked from a tie cell never shifts, as the spare flops of the base layers
         self.tied_flops = [flop for flop in self.scan_flops if self.tied(flop.pins.get("CLK"))]
         tied_names = {flop.name for flop in self.tied_flops}
+
+        # a flop that a metal-only ECO clocks keeps its scan pins tied, so it stays off the chains by design
+        self.off_chain = []
+        for name in off_chain or []:
+            flop = next((flop for flop in self.scan_flops if flop.name.lstrip("\\") == name), None)
+            if flop is None:
+                raise NetlistError(f"no scan flop {name} to leave off the chains")
+            if not (self.tied(flop.pins.get("SE")) and self.tied(flop.pins.get("SI"))):
+                raise NetlistError(f"{name} is left off the chains but its SE or SI is not tied")
+            self.off_chain.append(flop)
+            tied_names.add(flop.name)
         self.scan_flops = [flop for flop in self.scan_flops if flop.name not in tied_names]
         self.scan_names -= tied_names
 
