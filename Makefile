@@ -555,7 +555,7 @@ SIGNOFF_REV_B_CHECKS = own-checks:CHECKS_NETLIST=$(ECO_B_DIR)/final.v,CHECKS_DEF
   output_hold:PNR_DIR=$(ECO_B_DIR),LAYOUT_DONE=$(ECO_B_DIR)/3_finish.done \
   eco_scan_shift \
   xcheck:XCHECK_DESIGN=$(REV_B_JSON),XCHECK_DIR=$(BUILD_DIR)/xcheck_rev_b \
-  eco_masks_check eco_masks-bad eco_port_clocks eco_new_paths
+  eco_masks_check eco_masks-bad eco_port_clocks eco_new_paths eco_scan_faults eco_scan_faults-bad eco_scan_shift-bad
 
 # $(1) revision, $(2) configuration, $(3) own checks
 define signoff_revision
@@ -595,3 +595,4 @@ print-%:
 # revision B names the flow's variables, so it comes last
 include eco/rev_b/rev_b.mk
 include scripts/eco/eco.mk
+include scripts/eco/faults.mk

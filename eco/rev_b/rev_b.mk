@@ -168,7 +168,7 @@ eco_new_paths: $(ECO_B_DIR)/3_finish.done
 	  case $$corner in SS) libs="$(REPORT_LIB_FILES_SS)" ;; *) libs="$(REPORT_LIB_FILES_FF)" ;; esac; \
 	  NEW_PATHS_DB=$(ECO_B_DIR)/final.odb NEW_PATHS_SPEF=$(ECO_B_DIR)/final.spef NEW_PATHS_CORNER=$$corner \
 	    NEW_PATHS_LIBS="$$libs" NEW_PATHS_SDC=constraints/$$mode.sdc NEW_PATHS_MODE=$$mode \
-	    NEW_PATHS_CONNECT=$(ECO_B_DIR)/connect.tcl NEW_PATHS_REPORT=$(ECO_B_DIR)/reports/new_paths_$${mode}_$$corner.rpt \
+	    NEW_PATHS_CONNECT=$(ECO_B_DIR)/connect.tcl NEW_PATHS_NETS=$(ECO_B_DIR)/changed_nets.txt NEW_PATHS_REPORT=$(ECO_B_DIR)/reports/new_paths_$${mode}_$$corner.rpt \
 	    $(PNR) -exit scripts/timing/new_paths.tcl > $(ECO_B_DIR)/new_paths_$${mode}_$$corner.log 2>&1 & \
 	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	for report in $(ECO_B_NEW_PATHS); do [ -s $$report ] && cat $$report || { echo "missing $$report"; failed=1; }; done; \

@@ -43,6 +43,8 @@ SUBSTITUTE_PENALTY_UM = 2.0
 TIE_MOVE_PENALTY_UM = 6.0
 # a group not yet used costs this much more, so that the patch gathers in few groups
 NEW_GROUP_PENALTY_UM = 20.0
+# a tap's driver of drive strength 1 counts as this much farther, one of strength 4 a quarter of it
+WEAK_DRIVER_UM = 24.0
 
 
 def read_def(path, held_layers, held_vias):
@@ -139,6 +141,7 @@ def main():
     parser.add_argument("--held-vias", nargs="+", default=["VIA56", "VIA67"])
     parser.add_argument("--clock-leaf", default="clknet_leaf_*_hclk", help="nets that are leaves of the clock")
     parser.add_argument("--leaf-reach-um", type=float, default=20.0)
+    parser.add_argument("--port-drive", type=int, default=2, help="drive strength of the cell outside an input port")
     parser.add_argument("--prefix", default="eco_rev_b_")
     parser.add_argument("--table", type=Path, required=True)
     parser.add_argument("--script", type=Path, required=True)
@@ -227,28 +230,38 @@ def main():
             if net not in net_name:
                 net_name[net] = f"{args.prefix}{net.replace('[', '_').replace(']', '')}"
 
-    # taps: of the equal nets, the nearest to the patch's fixed pins without wire on the held layers
+    # Taps: of the equal nets, the one without wire on the held layers whose pins lie nearest the point given,
+    # with a weak driver counted as farther, since the new branch's wire and pin load its transition.
     anchor_points = []
     for output in outputs.values():
         anchor_points.append(position(output["instance"]))
     patch_centre = centroid(anchor_points)
-    for name, tap in patch["taps"].items():
+
+    def drive(net):
+        for instance, pin in nets[net]["pins"]:
+            if instance == "PIN":
+                return args.port_drive
+            if pin in ("Y", "QN", "Q"):
+                match = re.search(r"x(\d+)", components[instance][0])
+                return int(match.group(1)) if match else 1
+        return 1
+
+    def choose_tap(name, point):
         best = None
-        for candidate in tap["equivalents"]:
-            if candidate not in nets:
-                continue
-            entry = nets[candidate]
-            if any(re.fullmatch(args.clock_leaf.replace("*", ".*"), candidate) for _ in [0]) or \
-                    candidate.startswith("clknet"):
+        for candidate in patch["taps"][name]["equivalents"]:
+            if candidate not in nets or candidate.startswith("clknet"):
                 continue
             points = net_points(candidate)
-            reach = min(distance(point, patch_centre) for point in points) if points else 1e9
-            score = (entry["held"], reach)
+            reach = min(distance(pin, point) for pin in points) if points else 1e9
+            score = (nets[candidate]["held"], reach + WEAK_DRIVER_UM / drive(candidate))
             if best is None or score < best[0]:
                 best = (score, candidate)
         if best is None:
-            sys.exit(f"map_spares: FAIL no net in the layout for tap {name} ({tap['net']})")
-        net_name[name] = best[1]
+            sys.exit(f"map_spares: FAIL no net in the layout for tap {name} ({patch['taps'][name]['net']})")
+        return best[1]
+
+    for name in patch["taps"]:
+        net_name[name] = choose_tap(name, patch_centre)
     for port, value in patch.get("constants", {}).items():
         net_name[port] = ("tie", "high" if value else "low")
 
@@ -334,6 +347,12 @@ def main():
     for port, output in outputs.items():
         net_name[port] = f"{args.prefix}{output['name'].split('.')[-1].replace('[', '_').replace(']', '')}" + \
             ("_d" if output["kind"] == "register" else "")
+
+    # each tap again, now that the spares that read it are known
+    for name in patch["taps"]:
+        readers = [spares[placed[gate["instance"]]]["at"] for gate in gates if name in gate["pins"].values()]
+        if readers:
+            net_name[name] = choose_tap(name, centroid(readers))
 
     # edits
     rows = []

@@ -57,6 +57,28 @@ foreach {check delay} {setup max hold min} {
       [expr {$slack * 1.0}] $from $to]
   }
 }
+# the slowest transition on the nets that the ECO routed again, at their pins
+if {[info exists ::env(NEW_PATHS_NETS)]} {
+  set in [open $::env(NEW_PATHS_NETS)]
+  set worst {0 none}
+  foreach name [split [string trim [read $in]] "\n"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew ne "" && $slew ne "INF" && $slew > [lindex $worst 0]} {
+          set worst [list $slew [get_full_name $pin] $name]
+        }
+      }
+    }
+  }
+  close $in
+  if {[lindex $worst 1] eq "none"} {
+    puts $out "untimed: no slew on the ECO's nets"
+  } else {
+    puts $out [format "%-6s %-6s %-6s %-14s %10.1f  %s on %s" $::env(NEW_PATHS_MODE) $corner slew "rerouted nets" \
+      [expr {[lindex $worst 0] * 1.0}] [lindex $worst 1] [lindex $worst 2]]
+  }
+}
 if {$timed == 0} {
   puts $out "untimed: no path through the ECO's cells"
 }
