@@ -578,7 +578,7 @@ signoff:
 	$(MAKE) place_timing eco
 	$(MAKE) gds
 	$(MAKE) views
-	$(MAKE) eco_rev_b
+	$(MAKE) rev_b_sources eco_rev_b
 	$(MAKE) views_rev_b
 	@mkdir -p $(BUILD_DIR)/signoff
 	@failed=0; : > $(SIGNOFF_SUMMARY); \
