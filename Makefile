@@ -170,7 +170,9 @@ port_clocks: | $(PNR_DIR)/reports
 	  case $$corner in SS) libs="$(REPORT_LIB_FILES_SS)" ;; TT) libs="$(REPORT_LIB_FILES_TT)" ;; *) libs="$(REPORT_LIB_FILES_FF)" ;; esac; \
 	  PORT_CLOCKS_DB=$(REPORT_DB) PORT_CLOCKS_SPEF=$(REPORT_SPEF) PORT_CLOCKS_CORNER=$$corner PORT_CLOCKS_LIBS="$$libs" \
 	    PORT_CLOCKS_SDC=$(FUNC_SDC) PORT_CLOCKS_REPORT=$(PNR_DIR)/reports/port_clocks_$$corner.rpt \
-	    $(if $(PORT_CLOCKS_EXTRA_hclk),PORT_CLOCKS_EXTRA_hclk="$(PORT_CLOCKS_EXTRA_hclk)") \
+	    $(if $(PORT_CLOCKS_EXTRA_hclk),PORT_CLOCKS_EXTRA_hclk="$(PORT_CLOCKS_EXTRA_hclk)" \
+	      PORT_CLOCKS_EXTRA_LIMIT=$$(for item in $(PORT_CLOCKS_EXTRA_LIMITS); do \
+	        [ "$${item%%:*}" = $$corner ] && echo $${item#*:}; done)) \
 	    $(PNR) -exit scripts/clocks/port_clocks.tcl > $(PNR_DIR)/logs/port_clocks_$$corner.log 2>&1 & \
 	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	cat $(PNR_DIR)/reports/port_clocks_SS.rpt $(PNR_DIR)/reports/port_clocks_TT.rpt $(PNR_DIR)/reports/port_clocks_FF.rpt; \
@@ -555,7 +557,8 @@ SIGNOFF_REV_B_CHECKS = own-checks:CHECKS_NETLIST=$(ECO_B_DIR)/final.v,CHECKS_DEF
   output_hold:PNR_DIR=$(ECO_B_DIR),LAYOUT_DONE=$(ECO_B_DIR)/3_finish.done \
   eco_scan_shift \
   xcheck:XCHECK_DESIGN=$(REV_B_JSON),XCHECK_DIR=$(BUILD_DIR)/xcheck_rev_b \
-  eco_masks_check eco_masks-bad eco_port_clocks eco_new_paths eco_scan_faults eco_scan_faults-bad eco_scan_shift-bad
+  eco_masks_check eco_masks-bad eco_port_clocks eco_port_clocks-bad eco_new_paths eco_scan_faults eco_scan_faults-bad \
+  eco_scan_shift-bad
 
 # $(1) revision, $(2) configuration, $(3) own checks
 define signoff_revision

@@ -48,13 +48,24 @@ if {$spares == 0} {
   exit 1
 }
 
-# the area that the ECO's cells span, with a margin
+# the area that the ECO's cells and the pins of its nets span, with a margin
 set xs {}
 set ys {}
 foreach name $::env(IMAGE_CELLS) {
   set inst_box [[find_inst $name] getBBox]
   lappend xs [$inst_box xMin] [$inst_box xMax]
   lappend ys [$inst_box yMin] [$inst_box yMax]
+}
+foreach name $nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  foreach iterm [$net getITerms] {
+    set inst_box [[$iterm getInst] getBBox]
+    lappend xs [$inst_box xMin] [$inst_box xMax]
+    lappend ys [$inst_box yMin] [$inst_box yMax]
+  }
 }
 set margin [expr {$::env(IMAGE_MARGIN_UM) * $dbu}]
 set area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu)}] \

@@ -175,12 +175,15 @@ eco_new_paths: $(ECO_B_DIR)/3_finish.done
 	if grep -q untimed $(ECO_B_NEW_PATHS); then echo "eco_new_paths: a check is untimed"; failed=1; fi; \
 	exit $$failed
 
-# the port registers' clocks on revision B's layout, with the new flops against hclk's port registers
+# the port registers' clocks on revision B's layout, with the new flops against hclk's port-register figures in
+# sign-off, from the mean of all hclk registers (run signoff-8: 7.0, 7.0 and 6.9 ps at SS, TT and FF)
+ECO_B_HCLK_PORT_FIGURES ?= SS:7.0 TT:7.0 FF:6.9
 .PHONY: eco_port_clocks
 eco_port_clocks: $(ECO_B_DIR)/3_finish.done
 	@flops=$$($(ECO_B_FLOPS_CMD)); \
 	  [ -n "$$flops" ] || { echo "eco_port_clocks: no new flop in $(ECO_B_DIR)/reports/spare_map.tsv"; exit 1; }; \
 	  $(MAKE) --no-print-directory port_clocks $(REV_B_LAYOUT) PORT_CLOCKS_EXTRA_hclk="$$flops" \
+	    PORT_CLOCKS_EXTRA_LIMITS="$(ECO_B_HCLK_PORT_FIGURES)" \
 	    | tee $(ECO_B_DIR)/reports/port_clocks.rpt; \
 	  ! grep -q BEYOND $(ECO_B_DIR)/reports/port_clocks.rpt
 
@@ -221,3 +224,12 @@ eco_scan_shift-bad: $(ECO_B_DIR)/3_finish.done
 	  echo "$$out" | tail -2; \
 	  if [ $$status -eq 0 ] || ! grep -q 'SE or SI is not tied' <<< "$$out"; then \
 	    echo "$@: the chained flop was not refused"; exit 1; fi; echo "$@: refused, as it should be"
+
+# the same check must miss a port-register figure of 1 ps
+.PHONY: eco_port_clocks-bad
+eco_port_clocks-bad: $(ECO_B_DIR)/3_finish.done
+	@out=$$($(MAKE) --no-print-directory eco_port_clocks ECO_B_HCLK_PORT_FIGURES="SS:1 TT:1 FF:1" 2>&1); status=$$?; \
+	  grep BEYOND <<< "$$out" | head -2; \
+	  if [ $$status -eq 0 ] || ! grep -q BEYOND <<< "$$out"; then echo "$@: a figure of 1 ps was not missed"; exit 1; fi; \
+	  echo "$@: a figure of 1 ps was missed, as it should be"
+	@$(MAKE) --no-print-directory eco_port_clocks > /dev/null

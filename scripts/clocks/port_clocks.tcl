@@ -34,6 +34,10 @@ foreach clock {dsp_clk hclk} {
     }
     set times {}
     foreach pin [port_registers $direction $patterns] {
+      # an ECO's new flops are measured against the others, not among them
+      if {[info exists ::env(PORT_CLOCKS_EXTRA_$clock)] && [lindex [split $pin /] 0] in $::env(PORT_CLOCKS_EXTRA_$clock)} {
+        continue
+      }
       set time [arrival $pin]
       lappend times $time
       if {[lsearch -exact -index 1 $all $pin] < 0} {
@@ -88,7 +92,13 @@ foreach clock {dsp_clk hclk} {
         exit 1
       }
       set time [arrival [get_full_name $pins]]
-      lappend rows [list $clock extra 1 $time $mean [expr {abs($time - $mean)}] $name $worst_gap]
+      # the bound is the clock's port-register figure that sign-off gave, from the mean of all its registers
+      if {![info exists ::env(PORT_CLOCKS_EXTRA_LIMIT)] || $::env(PORT_CLOCKS_EXTRA_LIMIT) eq ""} {
+        puts "ERROR: PORT_CLOCKS_EXTRA_LIMIT is not set"
+        exit 1
+      }
+      lappend rows [list $clock extra 1 $time $register_mean [expr {abs($time - $register_mean)}] $name \
+        $::env(PORT_CLOCKS_EXTRA_LIMIT) [expr {abs($time - $mean)}] $worst_gap]
     }
   }
 }
@@ -100,9 +110,10 @@ foreach row $rows {
     puts $out [format "%-6s %-8s %-9s %6d %9s %9.1f %9s  port registers up to %.1f ps from the mean of all registers" \
       $corner $clock $name $count {} $mean {} $low]
   } elseif {$name eq "extra"} {
-    lassign $row clock name count time mean gap pin limit
-    puts $out [format "%-6s %-8s %-9s %6d %9s %9.1f %9s  %s at %.1f ps, %.1f ps from the port registers' mean, %s their widest %.1f" \
-      $corner $clock $name $count {} $mean {} $pin $time $gap [expr {$gap <= $limit ? "within" : "BEYOND"}] $limit]
+    lassign $row clock name count time mean gap pin limit port_gap port_widest
+    puts $out [format "%-6s %-8s %-9s %6d %9s %9.1f %9s  %s at %.1f ps, %.1f ps from the mean of all registers, %s the port-register figure %.1f (%.1f from the port registers' mean, whose widest other is %.1f)" \
+      $corner $clock $name $count {} $mean {} $pin $time $gap [expr {$gap <= $limit ? "within" : "BEYOND"}] $limit \
+      $port_gap $port_widest]
   } elseif {$name eq "all"} {
     puts $out [format "%-6s %-8s %-9s %6d %9s %9.1f %9s  skew %.1f ps at %s (%.1f)" $corner $clock $name $count {} $mean {} $high $pin $low]
   } else {

@@ -79,6 +79,22 @@ if {[info exists ::env(NEW_PATHS_NETS)]} {
       [expr {[lindex $worst 0] * 1.0}] [lindex $worst 1] [lindex $worst 2]]
   }
 }
+# each spare output's transition, against the aim that the spare pitch is derived for
+set aim [expr {[info exists ::env(NEW_PATHS_SLEW_AIM_PS)] ? $::env(NEW_PATHS_SLEW_AIM_PS) : 100.0}]
+set above {}
+set slowest {0 none}
+foreach pin $outputs {
+  set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+  if {$slew > [lindex $slowest 0]} {
+    set slowest [list $slew [get_full_name $pin]]
+  }
+  if {$slew > $aim} {
+    lappend above [format "%s %.1f" [get_full_name $pin] $slew]
+  }
+}
+puts $out [format "%-6s %-6s %-6s %-14s %10.1f  %s; %d of %d above %.0f ps%s" $::env(NEW_PATHS_MODE) $corner slew \
+  "spare outputs" [lindex $slowest 0] [lindex $slowest 1] [llength $above] [llength $outputs] $aim \
+  [expr {[llength $above] ? ": [join $above {, }]" : ""}]]
 if {$timed == 0} {
   puts $out "untimed: no path through the ECO's cells"
 }
