@@ -249,10 +249,18 @@ content of their inputs or settings changes. The database written from the splic
 mark of release 1.3 except those of the spares that the ECO uses.
 
 The two new flops keep their scan enable and scan input tied low, so they stay off the scan chains and capture their
-data input in shift mode too. A scan test therefore can neither load nor observe them. Stuck-at faults on their data,
-clock and output pins are untested, and so are the faults of the patch's gates that are observed only through the
-new flops' data inputs or excited only from their outputs. These are listed with the mapping in the run record. The
-functional testbench and the netlist simulation at sign-off cover the new logic.
+data input in shift mode too. A scan test therefore can neither load nor observe them. The pins of the ECO's 32 spare
+cells and the four root pins that it moved give 238 single stuck-at faults. In one capture cycle after shift, with
+scan_en low, test_mode high, every chained flop and input free and the new flops unknown, 115 of them cannot be
+detected. Forty of these would stay undetected with the new flops on a chain too: 26 lie on spare inputs held at a tie
+(the new flops' SE and SI included), two on the joined inputs of the NOR2 behind irq (stuck-at-0), and 12 on patch
+gates whose inputs are never high together in the existing logic. The other 75 are lost to the new flops. They lie on
+the flops' own data, clock and output pins, on gates that only the flops' outputs can excite, and on gates whose effect
+reaches only the flops' data inputs. If hresetn is held low in the last shift cycle, both new flops load 0 through
+their synchronous reset, and the output stuck-at-0 faults and most of the irq path become testable, which leaves 98.
+The test program may do so, since hresetn reaches only flop data inputs, which the chained flops ignore in shift. That
+figure is an upper bound, because a fault that changes what the flops load is not credited. ``make eco_scan_faults``
+lists every fault. The functional testbench and the netlist simulation at sign-off cover the new logic.
 
 Power grid and stack
 --------------------

@@ -8,7 +8,13 @@ made after the first routed design, and each was run on the design as it then st
 review of release 1.2's changes (the SRAMs' own clock gates, the chain order after the clock tree and the lower hold
 margins) by a reviewer who had no part in them, on the layout of run route-7. DR-18 to DR-23 come from a review of
 release 1.3's clock tree and spare cells by a reviewer who had no part in them, who read the tree budget, the flow
-scripts and the layout pictures and measured the routed candidate layout of commit 184fe1e.
+scripts and the layout pictures and measured the routed candidate layout of commit 184fe1e. DR-24 to DR-36 come from
+a reading of revision B's ECO plan by a reviewer who had no part in it: the function and its specification text, the
+cone derivation and spare mapping, hold on the new paths and the frozen table. The plan was read after a first trial
+layout of the ECO had been made in the working build (commit 974d251), whose mapping and timing reports the
+reviewer measured. DR-37 to DR-43 come from the same reviewer's second reading, of the ECO layout of run eco-2 (the
+layout that run signoff-9 rebuilt) in the flow's own timing, in the layout picture and with the kit's DRC deck on
+clips of both revisions' GDS.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +224,148 @@ scripts and the layout pictures and measured the routed candidate layout of comm
        the SRAM inputs' hold buffers are counted by class. A checking round after the last move is left for a later
        layout.
      - The tree stage's log and ``make hold_classes`` (SRAM class) in run route-8.
+   * - DR-24
+     - moderate
+     - The trial mapping spread the 30 patch gates over five spare groups, three of them about 27 um from the two
+       groups beside the change, so five new nets rose above the 100 ps transition that the spare pitch is derived
+       for (``eco_rev_b__01_`` 160.5 ps at SS on 54 um of wire) and a tap net went from 21.7 to 140.1 ps. The map
+       had no substitute that keeps its base ties (AOI22 as NAND2, OAI22 as NOR2), and it placed the flops after
+       the gates.
+     - The map places the new flops first, then each gate at the least cost, with the substitutes that keep their
+       ties, a cost for a tie that must move and 20 um for a group not yet used. A tap takes, of the equal nets, the
+       one nearest its readers with a weak driver counted as farther. The gates now use groups 43 and 57 alone, and
+       64 nets are routed again (68 before).
+     - ``make eco_rev_b`` (spare map report) and ``make eco_new_paths`` (slowest transition on the rerouted nets)
+       in run signoff-9.
+   * - DR-25
+     - moderate
+     - With the new flops off the chains and unknown at capture, scan can no longer detect irq stuck-at-1 nor the
+       faults on the inputs that carry the old irq_enable and irq_status terms, which release 1.3's chains covered.
+       The specification named only the faults seen through the new flops, and no list existed.
+     - The specification gives the untested faults by class with counts, and the test program may hold hresetn
+       low in the last shift cycle so that both flops load 0 through their synchronous reset, which makes the
+       output stuck-at-0 faults and most of the irq path testable.
+     - ``make eco_scan_faults`` (listing, both cases) and ``make eco_scan_faults-bad``.
+   * - DR-26
+     - moderate
+     - The map step's checksum covered only the patch and the synthesis script, so a change of the mapping script
+       left the stale connections in place. The route step's checksum left out the splice script and the layers.
+     - Each step's checksum covers its scripts and a settings file of the make variables it takes (layers, spare
+       kinds, libraries), written again only when they change.
+     - The ECO's make steps; a changed mapping script ran the map again in the working build.
+   * - DR-27
+     - moderate
+     - The ECO and the frozen table started from whatever the build's routed files held, so a later flow change
+       would derive revision B on another base without notice.
+     - The ECO checks release 1.3's final DEF, database and netlist against their SHA-256 sums before its first
+       and its connection steps (``eco_rev_b_start``).
+     - ``make eco_rev_b`` in run signoff-9.
+   * - DR-28
+     - minor
+     - Four cut points rest on 89 to 113 patterns of 16,384 in which they differ from the rest, so a coincidental
+       match would show only at sign-off's equivalence check, after routing.
+     - None. Synthesis proves the mapping onto spare kinds equal to the patch, and sign-off's equiv check proves the
+       routed netlist equal to the patched RTL's synthesis. The reviewer's own proof of the five cones agreed.
+     - The equiv check of revision B in run signoff-9.
+   * - DR-29
+     - minor
+     - The whole hclk leaf ``clknet_leaf_13_hclk`` is routed again to reach the two spare flops. On the layout of
+       eco-2 it grows from 32.9 to 44.9 um of wire, the slew at its sinks from about 31 to 38.1 ps at SS, and its 23
+       other sinks arrive 1.3 to 4.8 ps later at SS and 0.3 to 3.9 ps later at FF.
+     - None needed. The leaf lies within DR-22's 20 um, and the new flops arrive within the hclk port registers'
+       spread at every corner.
+     - ``make eco_port_clocks`` in run signoff-9.
+   * - DR-30
+     - minor
+     - The frozen table's exception ``spare_*_sdfh*`` matched all 178 spare flops, so a third flop wrongly clocked
+       would pass.
+     - The exception names the two flops that the ECO clocks.
+     - The frozen check of revision B in run signoff-9.
+   * - DR-31
+     - minor
+     - Revision B's database, read back from the spliced DEF, held no dont_touch mark (1,311 FFT read nets held in
+       release 1.3), so a later ECO on it could buffer those nets.
+     - The connection step writes the marks, and the database from the spliced DEF sets them again, apart from the
+       spares that the ECO uses.
+     - The ECO's last step's log (2,193 cells, 1,311 nets).
+   * - DR-32
+     - minor
+     - The specification said an AOI22 or OAI22 becomes a NAND2 or NOR2 when only some inputs are reconnected, but
+       reconnecting A1 and B1 alone gives a constant.
+     - The text says which input or pair is reconnected, and which ties move for the substitutes that need it.
+     - *Architecture*, section Spare cells; the tie rows of the spare map.
+   * - DR-33
+     - minor
+     - The specification did not say what becomes of the old gates that drove the roots' inputs (six here).
+     - They stay in place with their inputs joined and drive nothing, or only other such gates. The run record
+       lists them.
+     - Run signoff-9 record.
+   * - DR-34
+     - minor
+     - The host map read as if IRQ_STATUS bit 1 followed the reset's level, and the reset table left bit 1 out.
+     - The host map says the bit stays set until cleared, and the reset table gives bit 1 for a dsp reset alone and
+       for both resets.
+     - Testbench runs ``reset_status`` and ``reset_clear`` on revision B.
+   * - DR-35
+     - minor
+     - A clean checkout of the trial's commit could not make revision B's copies, because the bench patch was not
+       yet committed.
+     - The patch and its make include are committed, and CI applies both patches to copies.
+     - CI stage rev-b-patches.
+   * - DR-36
+     - minor
+     - The held-via test matched only the kit's own via names (VIA56, VIA67), so a generated via on V5 or V6 would
+       not mark its net as held.
+     - The DEF's own via definitions are read, and a via is held by its name or by the layers it names.
+     - ``make eco_rev_b`` (6,494 held nets, as before) and the mask list (V5 and V6 unchanged).
+   * - DR-37
+     - moderate
+     - Five spare outputs read above the 100 ps transition at SS that the spare pitch is derived for (up to 109.3 ps
+       at ``spare_43_inv_0``), on nets that cross the 27 um between groups 43 and 57 with slow inputs (136 ps on the
+       tap ``net1034``). The new-path report showed only the slowest pin of all, on a tap net, and hid them.
+     - The report lists every spare output above 100 ps at SS. The 100 ps aim is a tenth of dsp_clk's period, and
+       these paths are on hclk, whose tenth is 400 ps, with over 600 ps of setup slack, so the layout stays as it
+       is. A map that counts crossings between groups is left for a later ECO.
+     - ``make eco_new_paths`` in run signoff-9.
+   * - DR-38
+     - moderate
+     - The tap nets are routed again whole, so timing outside the ECO moves: the block's worst setup at SS in the
+       flow's own timing falls from +34.3 to +33.2 ps (``u_bin_select.sel_bank[2]``, coupled to the rerouted
+       ``net5528``), tap drivers' transitions rise (``net8369`` 40 to 128 ps, ``net9416`` 43 to 119 ps at SS),
+       and no own report compares the revisions.
+     - None in this revision. Every target holds (setup at least +15 ps at SS, hold at least +5 ps at FF) and
+       sign-off's slack and electrical checks pass. The run record gives both revisions' worst paths.
+     - The flow's own timing of both revisions and sign-off's slack check of revision B in run signoff-9.
+   * - DR-39
+     - minor
+     - DR-29 counted 22 other sinks on the leaf and the specification's trial figures (1.4 ps of skew, 2.9 ps of
+       slew) described a branch added to the leaf, not the whole leaf routed again.
+     - DR-29 and the run record give eco-2's figures for the whole leaf.
+     - Run signoff-9 record.
+   * - DR-40
+     - minor
+     - ``make eco_port_clocks`` counted the new flops among hclk's port registers and then compared them with a
+       spread that they widened: at FF the widest was one of the new flops itself.
+     - The new flops are left out of the port groups and measured from the mean of all hclk registers against
+       sign-off's hclk port-register figures of release 1.3 (7.0, 7.0 and 6.9 ps). From the port registers' own
+       mean they lie 4.4 ps away at FF, where the others reach 4.2 ps, and the report gives both.
+     - ``make eco_port_clocks`` and ``make eco_port_clocks-bad`` on the build of run signoff-9.
+   * - DR-41
+     - minor
+     - The kit's DRC deck on clips around the ECO finds one more marker of rule M4.S.5 (a 1 nm parallel run between
+       ``u_ahb_slave._1612_`` and a gated dsp_clk leaf) and one moved onto ``clknet_leaf_13_hclk``.
+     - None. M4.S.5 is among the rules that stock blocks break too, which sign-off's DRC check does not judge.
+     - Sign-off's drc check of revision B in run signoff-9.
+   * - DR-42
+     - minor
+     - The ECO record wrote "antenna violations 0", but the reduced stack and the cells carry no antenna rule, so
+       the check judges nothing.
+     - The records say that the kit has no antenna rules and that sign-off reports the antenna check as not
+       applicable, for both revisions.
+     - Run records eco-1 and signoff-9.
+   * - DR-43
+     - minor
+     - The ECO picture was framed on the ECO's cells, so the two longest tap nets left it towards their drivers
+       (``net9416`` from the hwdata[1] port buffer at the die's edge).
+     - The frame takes in every pin of the rerouted nets.
+     - ``make eco_image``; the picture in run signoff-9's record.

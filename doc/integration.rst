@@ -7,7 +7,8 @@ into ``build/views/``, and ``make integration-check`` reads that folder alone in
 user would. Its figures come from run signoff-8, in which a clean checkout of commit ffea866 (release 1.3) built the
 design and the views and sign-off then judged them (``SIGNOFF PASS``), unless a figure names another run. The release
 bars ended ``SIGNOFF PASS`` on a rebuild of the same checkout, which wrote the same final DEF, and the integration
-check passed on the views of both builds.
+check passed on the views of both builds. Run signoff-9 rebuilt the same layout as revision A, with the same figures,
+beside revision B, whose section below gives what differs.
 
 Views
 -----
@@ -295,6 +296,46 @@ On run signoff-8's views the check passed, and failed on the copy::
 
     outline rectangle (0.000, 0.000, 359.424, 224.640) covers the notch (233.712, 123.660, 359.424, 224.640)
     integration_check: FAIL 9 findings; 1 outline rectangles, ...
+
+Revision B
+----------
+
+Revision B is the same block changed in metal only: it adds the dsp-reset interrupt, IRQ_STATUS and IRQ_ENABLE bit
+1, and reads 0x02 in ID bits 7:0 (*Interface*, section Revisions). The integrator sees no change of pin, outline,
+port budget or supply: ``make views_rev_b`` writes revision B's views into ``build/views_rev_b/``, whose abstract and
+pin order equal revision A's byte for byte, and irq keeps its pin, its budget and its port buffer. The new function
+shows only on the bus and on irq. The new flops are off the scan chains, so the scan patterns of revision A still
+shift, and 17,873 flops stay on the chains. ``colobus_chnl_spares_used.csv`` lists the 32 spares that the ECO uses,
+with the nets on their pins, and the spare list marks them used.
+
+The ECO changes the metal masks M1 to M5 and the via masks V1 to V4 only. ``make eco_masks`` compares revision A's
+GDS with revision B's, layer by layer after flattening (run signoff-9):
+
+==========  ===========  =================
+Mask        Shapes in A  Shapes that differ
+==========  ===========  =================
+M1          3,976,881    185
+V1          5,761,960    185
+M2          1,488,417    940
+V2          571,878      348
+M3          1,053,858    894
+V3          210,705      189
+M4          415,216      440
+V4          155,674      79
+M5          218,934      119
+==========  ===========  =================
+
+Every other layer, the base layers (well to LISD, SDT, LVT, BOUNDARY), V0, V5, M6, V6 and M7 included, is the same
+shape for shape, and no cell instance moved: 236 via instances are only in A and 565 only in B, all on M1 to M5.
+
+Revision B's figures come from run signoff-9, in which a clean checkout of commit 66b078c built both revisions and
+sign-off judged each (``SIGNOFF PASS`` for both). Its timing differs from revision A's only around the ECO. The worst
+setup slack is +40.8 ps at SS and the worst hold slack +11.0 ps at FF (revision A +41.8 and +11.1 ps), the port
+registers of dsp_clk lie within 12.8, 9.2 and 6.7 ps of the registers' mean at SS, TT and FF and those of hclk within
+6.8, 6.9 and 6.8 ps, the two new flops among them, and power on the workload run is 53.01 mW. The new flops arrive
+2.5, 3.8 and 4.3 ps from the mean of all hclk registers. The views' clock insertion and the integration check are as
+revision A's: on revision B's views the check passed with 640 port checks and a largest difference of -18.5 ps, and
+its notch-closed case failed with 9 findings.
 
 Not run
 -------

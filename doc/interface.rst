@@ -144,15 +144,15 @@ Revision A is release 1.3. Revision B is the same layout changed in metal only, 
 that software can tell that a dsp reset alone has cleared every channel's phase and history. Ports, pins, timing
 budgets, the datapath and the other entries of the host map are the same in both.
 
-================  ============================  ========================================================
-Field             Revision A                    Revision B
-================  ============================  ========================================================
-ID bits 7:0       0x01                          0x02
-IRQ_ENABLE bit 1  reads 0, writes are ignored   RW, enables the dsp-reset interrupt
-IRQ_STATUS bit 1  reads 0, writes are ignored   RW1C, set while the dsp reset is seen
-irq               IRQ_STATUS[0] & IRQ_ENABLE[0] high while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero over
-                                                bits 1:0
-================  ============================  ========================================================
+================  ==============================  ========================================================
+Field             Revision A                      Revision B
+================  ==============================  ========================================================
+ID bits 7:0       0x01                            0x02
+IRQ_ENABLE bit 1  reads 0, writes are ignored     RW, enables the dsp-reset interrupt
+IRQ_STATUS bit 1  reads 0, writes are ignored     RW1C, set while the dsp reset is seen
+irq               IRQ_STATUS[0] & IRQ_ENABLE[0]   high while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero over
+                                                  bits 1:0
+================  ==============================  ========================================================
 
 In revision B, IRQ_STATUS bit 1 is set in every hclk cycle in which the dsp reset is seen asserted at the output of
 its two-flop synchronizer on hclk. If dsp_rst_n is first sampled low at hclk edge H1, the bit is set at H3, a read

@@ -82,6 +82,52 @@ The thirteen runs of ``make bench`` take about 3 s of Verilator together (3.16 s
 commit 612011f). The SRAM models take an optional random start state (``+sram_random=SEED``), which only ``power_up``
 uses. Its seed is given with the run's arguments in ``design.json``.
 
+Revision B
+----------
+
+Revision B's bench is revision A's with a patch (``eco/rev_b/bench.patch``) that make applies, with the RTL's, to
+copies under ``build/rev_b/``. The locked files of the project stay as they are. The patch changes only the
+expectations that revision B changes, keeps every run of revision A, and adds six directed runs. They were written
+from *Interface*, section Revisions, by an engineer who did not write the RTL patch.
+
+=====================================================  ===========  ======================================
+Expectation                                            Revision A   Revision B
+=====================================================  ===========  ======================================
+ID bits 7:0, at start-up in every run, in table_idle   0x01         0x02
+and during the dsp reset in dsp_reset
+IRQ_STATUS in workload with no early frame, and in     0            0x2, bit 1 set from power-up
+early before traffic
+IRQ_STATUS in early after an early frame, with the     0x1          0x3
+interrupt disabled, and after writing 0
+IRQ_STATUS in early after writing 1                    0            0x2, a write to bit 0 leaves bit 1
+=====================================================  ===========  ======================================
+
+==============  ==========================================================================================
+Run             What it covers
+==============  ==========================================================================================
+reset_status    bit 1 at power-up, after a dsp reset alone (12 ns and longer), after hresetn alone (both
+                new bits clear) and after both resets, with hresetn ending before, after and during the dsp
+                reset
+reset_clear     clears while the reset is seen leave the bit set; at the release, a clear ending at H2
+                leaves it set and one ending at H3 clears it, at three offsets; a clear long after
+reset_timing    reads at H1 to H4 after dsp_rst_n falls return 0, 0, 1, 1, and irq rises after H3
+irq_enables     irq for IRQ_ENABLE 1, 2, 3 and 0 with each bit pending alone and both, clears in both
+                orders, a dsp reset keeps bit 0
+irq_readback    both registers return bits 1:0 with bits 31:2 zero for eight patterns, in the cycle after
+                the write and later, at every byte address and size
+id_revision     ID bits 7:0 read 0x02 at every byte address and size, after power-up, after hresetn and
+                during a dsp reset
+==============  ==========================================================================================
+
+``make rev_b_bench`` runs all 19 runs on revision B's RTL, and CI runs it beside revision A's bench. The bench takes
+twelve runs at most, so revision B's sign-off configuration keeps revision A's twelve as its bench and takes the six
+directed runs as an extra bench, which counts for coverage and mutants but not at a release. Coverage of revision B's
+RTL is 98.3% of lines and 97.7% of branches, and the mutants reach 27 of 30 and 19 of 20 in control logic, as revision
+A's. None of the 50 drawn mutants lands in the new logic, so 17 mutants of the new logic were also made by hand (set
+and clear swapped, read-backs a cycle late, irq without bit 1, bit 1 without its reset, the set an edge early, and
+others) and run once in the four-state simulator with scripts that the project does not keep: the six runs catch
+the 16 that change an output, and revision A's runs alone miss six of them.
+
 Coverage and mutants
 --------------------
 
@@ -196,7 +242,20 @@ xcheck               no control output unknown after reset, in the four-state si
 check_floorplan      outline, utilization, keep-outs, pin sides, macros, chains, spare groups, layers
 output_hold          hold at every output at least +5 ps at FF in both modes, in own timing
 tree_report          clock-pin slew at the registers and the SRAMs at most 60 ps at TT
+eco_masks_check      revision B: no base layer, cell instance, V5, M6, V6 or M7 shape differs
+                     from revision A's GDS
+spare_cells          the spares that an ECO uses, and those left by kind
+eco_port_clocks      revision B: the new flops within hclk's port registers' widest distance
+                     from their mean, at SS, TT and FF
+eco_new_paths        revision B: the worst setup and hold through the ECO's cells, in each mode
+                     at SS and FF, and the slowest transition on the nets routed again
+eco_scan_faults      revision B: the stuck-at faults on the ECO's cells that scan leaves untested
 ===================  =====================================================================
+
+The ECO's checks have bad inputs of their own: ``make eco_masks-bad`` (a missing, cut, empty and shapeless GDS,
+one M6 shape added, two cells moved), ``make spare_cells-bad`` (hand-made DEFs), ``make eco_scan_faults-bad``,
+``make eco_scan_shift-bad`` (a chained flop named as off the chains) and ``make rev_b_patch-bad`` (an RTL patch whose
+context no longer matches).
 
 ``output_hold`` and ``tree_report`` read the routed layout, so their bad inputs are a tighter limit on the same
 reports rather than a file under ``tests/cases/``: ``make output_hold-bad`` and ``make tree_report-bad`` pass only

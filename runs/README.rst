@@ -283,3 +283,80 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      - 107,288
      - 16,422
      - `Seventh sign-off run <signoff_7.rst>`_
+   * - route-8
+     - ffea866 (release 1.3)
+     - detailed route, hold at FF, ECO, hold at FF
+     - +34.3
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 107,609
+     - 16,524
+     - `Eighth routed design <route_8.rst>`_
+   * - signoff-8
+     - ffea866 (release 1.3), layout of route-8
+     - whole run of make signoff from a clean checkout, with --record
+     - +41.8
+     - 0
+     - +11.1
+     -
+     - 0 beyond stock
+     - 107,609
+     - 16,524
+     - `Eighth sign-off run <signoff_8.rst>`_
+   * - signoff-8 release
+     - ffea866 (release 1.3), a rebuild with the same final DEF
+     - make signoff with --release
+     - +41.8
+     - 0
+     - +11.1
+     -
+     - 0 beyond stock
+     - 107,609
+     - 16,524
+     - `Eighth sign-off run <signoff_8.rst>`_
+   * - eco-1
+     - 974d251, on route-8's layout
+     - revision B: metal-only ECO, 68 nets routed again
+     - +33.1
+     - 0
+     - +11.7 (FF)
+     -
+     - 0
+     - 107,609
+     - 16,524
+     - `Revision B's ECO trials <eco_1.rst>`_
+   * - eco-2
+     - a7d9345, on route-8's layout
+     - revision B: metal-only ECO, 64 nets routed again
+     - +33.2
+     - 0
+     - +11.7 (FF)
+     -
+     - 0
+     - 107,609
+     - 16,524
+     - `Revision B's ECO trials <eco_1.rst>`_
+   * - signoff-9 A
+     - 66b078c, layout of route-8 (same final DEF)
+     - whole run of make signoff from a clean checkout, with --record, revision A
+     - +41.8
+     - 0
+     - +11.1
+     -
+     - 0 beyond stock
+     - 107,609
+     - 16,524
+     - `Ninth sign-off run <signoff_9.rst>`_
+   * - signoff-9 B
+     - 66b078c, layout of eco-2 (same final DEF)
+     - the same run, revision B
+     - +40.8
+     - 0
+     - +11.0
+     -
+     - 0 beyond stock
+     - 107,609
+     - 16,524
+     - `Ninth sign-off run <signoff_9.rst>`_
