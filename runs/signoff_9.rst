@@ -13,8 +13,8 @@ Revision B's final DEF (SHA-256 0368abbd189fd19f...) equals the one of run eco-2
 
 Verdict: ``SIGNOFF PASS`` for both. Revision A: 28 checks passed, none open. Revision B: 29 checks passed, none open,
 frozen included. ``make signoff: PASS``, with every own check of both revisions passing. ``runs/signoff.csv`` holds
-revision A's 31 figures, unchanged, and revision B's 31. The release bars (``--release``) had not been run when this
-record was written.
+revision A's 31 figures, unchanged, and revision B's 31. The release bars followed on the same build (Release bars,
+below).
 
 ===============  =================================  ==================================================================
 Check            Revision A                         Revision B
@@ -107,7 +107,7 @@ DEF:
 - The flow's own timing of revision B reads worst setup +33.2 ps at SS (+34.3 in revision A, on the same path, with
   0.47 fF of new coupling to ``net5528``) and worst hold +11.7 ps at FF in its two-corner session.
 
-Not run: the release bars. ``make integration-check`` passed on revision B's views of this run (640 port checks,
+``make integration-check`` passed on revision B's views of this run (640 port checks,
 largest difference -18.5 ps, hold of ``ch_q[9]`` at SS), and its notch-closed case failed with 9 findings as it should.
 Sign-off's DRC ran on 166 of the die's 828 windows that its seed draws. The review ran the kit's deck on clips around
 the ECO in both revisions and found one more marker of the stock rule M4.S.5 in revision B (DR-41).
@@ -118,3 +118,18 @@ the ECO in both revisions and found one more marker of the stock rule M4.S.5 in 
 The picture shows the 64 nets routed again over the cells around them, and the spares and roots they join: group 57
 above, group 43 below with the two new flops, and the nets between them. It was drawn from this run's layout before
 the frame took in the tap nets' far pins.
+
+Release bars
+------------
+
+After the recorded run, ``signoff run --release -j 4`` ran on the same build for each configuration, one after the
+other, with the recorded ``runs/signoff.csv``. Revision B (19:42 to 20:49): ``SIGNOFF PASS``, 30 checks passed, the
+33 record items within their tolerance, coverage and mutants bound by the design's own bench alone as a release
+requires (98.3% of lines, 97.7% of branches, 27 of 30 and 19 of 20)::
+
+    PASS  frozen       12 of 12 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS colobus_chnl_rev_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Revision A's release bars started at 20:49 on the same build and had not ended when this record was written.
