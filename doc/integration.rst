@@ -329,7 +329,7 @@ Every other layer, the base layers (well to LISD, SDT, LVT, BOUNDARY), V0, V5, M
 shape for shape, and no cell instance moved: 236 via instances are only in A and 565 only in B, all on M1 to M5.
 
 Revision B's figures come from run signoff-9, in which a clean checkout of commit 66b078c built both revisions and
-sign-off judged each (``SIGNOFF PASS`` for both). Its timing differs from revision A's only around the ECO. The worst
+sign-off judged each (``SIGNOFF PASS`` for both, and again with the release bars on the same build). Its timing differs from revision A's only around the ECO. The worst
 setup slack is +40.8 ps at SS and the worst hold slack +11.0 ps at FF (revision A +41.8 and +11.1 ps), the port
 registers of dsp_clk lie within 12.8, 9.2 and 6.7 ps of the registers' mean at SS, TT and FF and those of hclk within
 6.8, 6.9 and 6.8 ps, the two new flops among them, and power on the workload run is 53.01 mW. The new flops arrive

@@ -371,3 +371,14 @@ standard cells, taps included. Area is the standard-cell area in um2, macros exc
      - 107,609
      - 16,524
      - `Ninth sign-off run <signoff_9.rst>`_
+   * - signoff-9 A release
+     - 66b078c, build of signoff-9
+     - signoff run --release on the same build, revision A
+     - +41.8
+     - 0
+     - +11.1
+     -
+     - 0 beyond stock
+     - 107,609
+     - 16,524
+     - `Ninth sign-off run <signoff_9.rst>`_

@@ -132,4 +132,8 @@ requires (98.3% of lines, 97.7% of branches, 27 of 30 and 19 of 20)::
     PASS  record       33 of 33 items passed, 0 s
     SIGNOFF PASS colobus_chnl_rev_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Revision A's release bars started at 20:49 on the same build and had not ended when this record was written.
+Revision A (20:49 to 21:39): ``SIGNOFF PASS``, 29 checks passed, the 33 record items within their tolerance::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS colobus_chnl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
