@@ -27,8 +27,8 @@ The WOLA window starts 16 cycles after the frame's last sample, and the FFT wind
 frame's selection window have ended. WOLA and FFT together take about 853 cycles of the 1,170, and the FFT and
 selection windows together about 978, so the schedule holds at the full input rate with about 190 cycles to spare. The
 FFT passes each take 195 read cycles and trail their writes by 28 cycles (a latency of 4 mod 8 keeps reads and writes on
-different banks). The last sample of a frame reaches its last channel output after 1,400 cycles in the testbench's
-workload run, against the limit of 3,750.
+different banks). The last sample of a frame reaches its last channel output after 1,400 cycles at TAPS 3, and at most
+1,402 at TAPS 4 and 5, in the testbench's workload run, against the limit of 3,750.
 
 Because a window is never shared and each window ends well inside a frame period, a processed frame never waits for a
 resource. A frame that arrives less than 1,170 cycles after the last processed one is skipped instead of queued, so

@@ -224,12 +224,15 @@ dsp_rst_n alone    Clears the datapath, the frame count and alignment, FRAME_COU
                    sweeps the channel state (phase and history) while keeping the coefficients and each
                    channel's enable, bin and step. Asynchronous, synchronized by two flip-flops. If it is
                    first sampled high at dsp_clk edge E1, the first accepted sample is the one at E3.
-hresetn alone      Clears IRQ_ENABLE and IRQ_STATUS. The datapath keeps running. Synchronous to hclk; an
-                   address phase at the first rising hclk edge with hresetn high is served.
+hresetn alone      Clears IRQ_ENABLE and IRQ_STATUS. The datapath keeps running. Asserts at any time and is
+                   released synchronously to hclk. An address phase at the first rising hclk edge with hresetn
+                   high is served.
 Both together      As dsp_rst_n alone, and the sweep clears every channel entry whole. Power-up must assert
                    both. They count as together when hresetn is low at an hclk edge at least 4 ns before
-                   dsp_rst_n rises.
-Pulse              At least three hclk periods (12 ns) for either reset.
+                   dsp_rst_n rises. A host reset first sampled low at an hclk edge less than 4 ns before
+                   dsp_rst_n rises may also clear it.
+Pulse              At least three hclk periods (12 ns) for either reset. Both clocks must run at their rates
+                   throughout each reset pulse.
 First host access  After dsp_rst_n, an address phase at hclk edge H3 or later is served if dsp_rst_n is
 to the dsp side    first sampled high at H1. Accesses to the channel table wait until the sweep ends (about
                    520 dsp_clk cycles).

@@ -54,7 +54,8 @@ apart, no 1,170 consecutive cycles carry more than 256 outputs (218.8 per 1,000 
 cycle).
 
 The last output of a processed frame leaves at most 3,750 cycles after the frame's last sample is accepted. With all
-256 channels enabled the design takes 1,400 cycles (testbench workload run).
+256 channels enabled the design takes 1,400 cycles at TAPS 3, and at most 1,402 at TAPS 4 and 5 (testbench workload
+run).
 
 Host map
 --------
@@ -70,15 +71,20 @@ Address       Name         Access  Description
                                    interrupt (revision B)
 0x0008        IRQ_STATUS   RW1C    bit 0 is set when a frame arrives early, bit 1 is set while the
                                    dsp reset is seen and stays set until cleared (revision B)
-0x0010        FRAME_COUNT  RO      processed frames since the dsp reset
-0x0014        EARLY_COUNT  RO      early frames since the dsp reset
+0x0010        FRAME_COUNT  RO      processed frames since the dsp reset, 32-bit count, wrapping
+                                   to 0
+0x0014        EARLY_COUNT  RO      early frames since the dsp reset, 32-bit count, wrapping to
+                                   0
 0x2000        COEF         RW      coefficient words, 256 words of 32 bytes
 0x4000        CHANNEL      RW      channel table, 256 entries of 32 bytes
 ============  ===========  ======  ==========================================================
 
-irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero. ID, IRQ_ENABLE and IRQ_STATUS are on hclk and answer with
-no wait state. FRAME_COUNT, EARLY_COUNT and the two memory windows are on the dsp_clk side, and their accesses wait
-(hreadyout low) while a request crosses to dsp_clk and back.
+irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero. Bit 0 is set within 16 ns of the dsp_clk edge that accepts
+the early frame's last sample. A clear that meets the set leaves the bit set. An early frame whose last sample is
+accepted less than 8 dsp_clk cycles before dsp_rst_n falls may leave bit 0 clear.
+
+ID, IRQ_ENABLE and IRQ_STATUS are on hclk and answer with no wait state. FRAME_COUNT, EARLY_COUNT and the two memory
+windows are on the dsp_clk side, and their accesses wait (hreadyout low) while a request crosses to dsp_clk and back.
 
 In the COEF and CHANNEL windows, ``haddr[12:5]`` is the word or channel and ``haddr[4:2]`` the 32-bit lane. The
 coefficient word layout is in *Microarchitecture*, section Coefficient map, and the channel entry in section
@@ -113,7 +119,8 @@ Both together      As dsp_rst_n alone, except that the sweep clears every channe
 
 The two resets count as together when hresetn is low at a rising edge of hclk at least 4 ns before dsp_rst_n rises,
 and the sweep that follows then clears the table. A host reset that ends less than 8 ns before dsp_rst_n falls may also
-clear it. Otherwise a reset of either domain alone keeps every channel's enable, bin and step, because SRAM contents
+clear it. A host reset first sampled low at an hclk edge less than 4 ns before dsp_rst_n rises may also clear it.
+Otherwise a reset of either domain alone keeps every channel's enable, bin and step, because SRAM contents
 survive a reset and are random only at power-up. After power-up the staging register is undefined until it is
 written.
 
@@ -130,12 +137,12 @@ hresetn is high is served.
 
 The dsp reset is synchronized to hclk by two flip-flops. While it is seen asserted, every access to FRAME_COUNT,
 EARLY_COUNT or a memory window, staging writes to lanes 0 to 6 included, completes with a two-cycle ERROR response and
-has no effect, and so does one that was already waiting. If
-dsp_rst_n is first sampled high at hclk edge H1, an address phase sampled at H3 or later is served. Accesses to the
+has no effect. One that was already waiting also ends with ERROR, and may or may not have taken effect. If dsp_rst_n
+is first sampled high at hclk edge H1, an address phase sampled at H3 or later is served. Accesses to the
 channel table then wait until the sweep has finished (about 520 dsp_clk cycles).
 
-A reset pulse must last at least three hclk periods (12 ns). An access in flight when either reset asserts may or may
-not take effect.
+A reset pulse must last at least three hclk periods (12 ns). Both clocks must run at their rates throughout each reset
+pulse. An access in flight when either reset asserts may or may not take effect.
 
 Revisions
 ---------
@@ -181,7 +188,10 @@ window                                                 and waits at most until t
 Host coefficient write during a WOLA window            The word is written in a cycle that the WOLA leaves free.
                                                        The window in progress may use the old or the new word.
                                                        Later windows use the new word.
-Host access during hresetn                             Ignored. After hresetn the slave starts from idle.
+Host access during hresetn                             Ignored. After hresetn the slave starts from idle. A dsp-side
+                                                       access after hresetn waits until the dsp side has finished
+                                                       an access that hresetn cut (at most about 530 dsp_clk
+                                                       cycles).
 Host access to the dsp side during dsp reset           ERROR response, as above.
 Samples during dsp reset                               Dropped.
 Frame that arrives early                               Skipped, counted in EARLY_COUNT, IRQ_STATUS bit 0 set.

@@ -84,7 +84,8 @@ Bits         Field
 255:204      zero
 ===========  ===========================================
 
-The host sees the word as eight 32-bit lanes, lane ``i`` being bits ``32i + 31 : 32i``.
+Bits marked zero must be written as zero. The host sees the word as eight 32-bit lanes, lane ``i`` being bits
+``32i + 31 : 32i``.
 
 Unit interfaces
 ---------------
